@@ -1,0 +1,196 @@
+Specification
+=============
+
+Huaraz-SFU is the FP32 divide, square-root, exp2 and log2 pool of one DSP cluster. Eight cores send it requests and
+receive their results out of order, tagged for their scoreboards. The pool is built on ASAP7 at 800 MHz in two hardened
+levels: ``sfu_tile``, a logic-only tile placed eight times, and ``sfu_top``, which holds the request network, the dispatch
+lanes with their coefficient SRAMs, tile assignment, result return, the global stall and the AXI4-Lite configuration
+port. What you see at the ports is given in the interface chapter, and the arithmetic in the numerics chapter.
+
+Data flow
+---------
+
+A request enters a two-entry buffer at its port, so that ``coreC_req_ready`` comes from a register. The table address
+of the request at the head of the buffer is computed there. Each cycle the request network grants up to one request per
+lane. A round-robin pointer rotates the eight requests, a three-level prefix count numbers the valid ones, and a
+three-stage compaction network steers the first of them onto the free lanes. A grant writes the lane register and
+applies the table address to the lane's SRAM on the same edge. A core is granted only while it holds a result credit,
+and a lane only while its registered ``lane_free`` flag is set, so the network never waits on a signal computed in the
+same cycle.
+
+In the next cycle the SRAM word arrives and tile assignment runs. Assignment serves the lanes by age: operations already
+waiting in a spare entry first, then the new ones from a rotating start. The i-th of them goes to the i-th tile whose
+``slot_free`` is high, counted from a rotating start. On the following edge every lane's operation and coefficients are
+captured, into the dispatch register if the lane was assigned a tile and the stall is clear, or else into one of the
+lane's two spare entries. The SRAM output is therefore never needed a second time, and an AXI access to an SRAM never
+disturbs an operation in flight. The dispatch register holds the four lanes' operations and coefficients, and one
+select ``{valid, lane}`` for each tile. It drives the dispatch bus to all eight tiles.
+
+Inside a tile, the selected lane is captured, unpacked and range reduced, and the seed polynomial is evaluated. The
+operation then enters the multiply-add ring. The ring has three stages, so a tile has three slots. An operation re-enters
+the ring at its own slot after each pass and keeps the slot until its last pass. A new operation enters only an empty
+slot, or one whose operation leaves in that cycle. The tile registers ``slot_free`` for the slot that its next dispatch
+would reach. After its last pass the operation is rounded, packed and written into the tile's result register.
+
+Results are stored by core, so that a core that stops taking results holds up only itself. Each tile's result goes into a
+four-entry output buffer of its own. For each core, a round-robin arbiter moves one buffer head a cycle into that core's
+12-entry result queue, whose head is the result port's register. A core has as many result credits as its queue has
+entries. A credit is taken at the grant and returned when the result port accepts a result, so every result finds room
+in its core's queue. Twelve credits cover a core's share of two-pass traffic (0.5 results a cycle over a loop of about
+19 cycles).
+
+Pipeline
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 64 12
+
+   * - Edge
+     - Register loaded
+     - Level
+   * - 1
+     - request buffer at the port, table address
+     - top
+   * - 2
+     - lane register and SRAM address (request network)
+     - top
+   * - 3
+     - dispatch register or spare entry (SRAM word, assignment)
+     - top
+   * - 4
+     - tile input register (select capture)
+     - tile
+   * - 5 to 7
+     - unpack, special values, exponent and range reduction, seed polynomial
+     - tile
+   * - 8 to 13
+     - two ring passes of three cycles (four passes: 8 to 19)
+     - tile
+   * - 14, 15
+     - rounding, flags, pack, tile result register (four passes: 20, 21)
+     - tile
+   * - 16
+     - tile output buffer
+     - top
+   * - 17
+     - core result queue head, the result port register
+     - top
+
+Without contention a two-pass result is valid in cycle 17 and a four-pass result in cycle 23, one cycle inside the
+specification's limits of 18 and 24.
+
+Throughput is four two-pass results a cycle. Eight tiles each start one pass a cycle, which is exactly four two-pass
+operations, so the figure holds only if no cycle is lost. Each residue class of the cycle count modulo three has eight
+slots, and assignment settles at four new operations in each class. All two-pass operations have the same latency and
+each core gets at most one grant a cycle, so the four results of a cycle belong to four different cores and never meet
+at a result queue. Four-pass operations make results for one core meet, and the output buffers absorb that.
+
+Lanes and the global stall
+--------------------------
+
+The stall protects the tile output buffers, which fill when several tiles finish results for one core in the same
+cycles. Its next state is set when any output buffer holds three or more entries. It is registered in one flip-flop in
+each tile and one in the top, and all copies load the same next state. A buffer is written only while the top's copy is
+clear (``res_valid & ~stall_q``), so exactly one result, the one in the tile's result register, can arrive after the
+decision, and four entries are enough.
+
+A set stall holds the dispatch register and every tile pipeline register in the next cycle, the tiles' select capture
+included. It acts on the same enables as the clock gates: each stage's gate is enabled by its valid bit and a clear
+stall, or by the reset. The request buffers, the moves into the core queues and the result ports keep running.
+
+The lanes' spare entries keep loading during a stall, because an operation whose SRAM word is on the output must be
+captured somewhere at the next edge. Each lane has two spare entries. ``lane_free`` is registered from the next state of
+the lane: it is low in a cycle if a spare entry holds an operation after the edge that began it. The worst case is a
+lane at full rate when the stall sets. At that edge the lane register holds B with its word on the SRAM output, and
+``lane_free`` is still high, so the network grants C on the same edge. B goes into the first spare entry, C into the lane
+register, and ``lane_free`` falls. If the stall holds one more edge, C goes into the second spare entry and the network
+grants nothing more to the lane. In the sustained two-pass workload no buffer holds more than one entry, so the stall
+never costs throughput there.
+
+Clocks, resets and scan
+-----------------------
+
+``core_clk`` enters on the west edge. ``cfg_clk`` is core_clk divided by two outside the block, with aligned rising edges,
+and is delivered as a port. The constraints define it as a generated clock of core_clk on that port, so the two are
+timed together, and paths between them are ordinary synchronous paths. Only the AXI4-Lite slave and its registers run on
+cfg_clk.
+
+Each reset input is synchronized by a two-flip-flop wrapper in its own domain, and every flip-flop has a synchronous
+reset. A synchronous reset acts only on a clock edge, so every clock gate's enable includes the reset, at the tile root
+and at each stage. Otherwise a gated valid bit or ``slot_free`` that powers up wrong would never be cleared. The core
+reset is then distributed through one register stage in the top and one in each tile. The top's own logic takes it at
+the same depth, so the whole core domain leaves reset in the same cycle.
+
+An accepted window access stays in the cfg_clk slave until the core_clk side confirms it with a four-phase handshake
+between two registers, one in each domain. A core reset clears the core side of the handshake, so an access that was
+under way is performed again once the reset ends, and is answered only then. Writes of the same word are idempotent, so
+performing one twice is harmless.
+
+Scan is full: every flip-flop is an ASAP7 SDFH scan flip-flop, and every clock gate is ICGx1 with its test enable on
+``scan_en``. Each tile has four chains, the top has eight on core_clk and one on cfg_clk, and all of them reach the west
+edge. The cfg_clk flip-flops have their own chain because cfg_clk shifts at half the rate of core_clk. In shift mode the
+SRAM chip and write enables are held off by ``scan_en``, so shifting never writes a table.
+
+Clock gating and idle power
+---------------------------
+
+The specification's idle limit is 15% of full-load standard-cell power, and the clock network inside the tiles
+dominates idle. Every pipeline stage and slot group is behind a clock gate enabled by its valid bit and the stall. A tile
+root gate, right after the tile's clock pin, is enabled only while a register of the tile holds an operation or reset is
+active. Its enable comes from registers alone, because the root gate is clocked about 200 ps before the flip-flops and
+leaves no time for a port. Only the select capture (behind its own gate), the stall register and the reset register are
+outside the root gate.
+
+Floorplan
+---------
+
+The die is about 368 x 186 um, long side east-west. The tiles sit in two rows of four with channels of 8 um between
+them. The north row is mirrored (MX), so that every tile's pin edge faces the spine between the rows. Each tile is about
+84 x 54 um. The spine, about 70 um high, holds the top's logic and the four SRAMs upright at its centre: lanes 0 and 1
+west of the centre (mirrored, pins east) and lanes 2 and 3 east of it (pins west). The request network, assignment,
+dispatch register, output buffers and core result queues sit between the SRAMs, and the AXI4-Lite slave at the west end
+of the spine.
+
+Core pins 0 to 3 are on the north edge and 4 to 7 on the south edge, over the two middle tiles of each row, on M7. Their
+nets cross the tile rows on M7, which the tiles leave free. AXI4-Lite, clock, reset and scan pins are on the west edge at
+the spine. Each tile has its pins on its pin edge, on M3 and M5, in the order of the dispatch bus, with its clock pin at
+the middle of the edge.
+
+Tiles route on M1 to M6. Their grid has M1 and M2 rails with M5 and M6 straps, and supply pins on M6. The top routes on
+M1 to M7, its grid adds M7 straps that land on the tiles' M6 pins, and M8 and M9 carry power. The specification's static
+drop limit of 3% per rail is shared out as 1% in the tile and 2% in the top.
+
+Spine routing
+   The SRAMs block M1 to M4 over their 42 um height, so the buses pass them on M2 and M4 in the rest of the spine and on
+   M6 over them. About 960 wires cross westward past the SRAMs: the dispatch bus (568), the results of the west tiles
+   (184), AXI4-Lite (105), the SRAM pins of lanes 0 and 1 (74) and scan (32). A 70 um spine supplies about 1,540 tracks on
+   M4 and M6 after the grid, about 63% use.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Item
+     - Tile
+     - Top
+   * - Cells (planned)
+     - 21,000
+     - 15,000 (the plan's unit estimates add up to 17,000)
+   * - Flip-flops (planned)
+     - about 2,000
+     - about 8,000
+   * - Static drop
+     - 1%
+     - 2%
+   * - SLVT share
+     - at most 35% of the tile's cells
+     - at most 35% of the top's cells
+
+Tile port budgets are a share of the 1.25 ns period, measured from the mean clock arrival. The dispatch inputs arrive
+at 750 ps, which leaves 500 ps to the input register through the lane select. ``slot_free`` leaves its register by
+350 ps, which leaves 900 ps for the top's assignment. The stall input arrives at 700 ps, straight into its register, and
+results leave by 500 ps.
