@@ -3,7 +3,17 @@
   "files": [
     "rtl/common/sfu_pkg.sv",
     "rtl/common/sfu_clock_gate.sv",
-    "rtl/tile/sfu_tile.sv"
+    "rtl/tile/sfu_tile.sv",
+    "rtl/tile/sfu_tile_booth.sv",
+    "rtl/tile/sfu_tile_booth_rows.sv",
+    "rtl/tile/sfu_tile_capture.sv",
+    "rtl/tile/sfu_tile_csa.sv",
+    "rtl/tile/sfu_tile_operands.sv",
+    "rtl/tile/sfu_tile_range.sv",
+    "rtl/tile/sfu_tile_ring.sv",
+    "rtl/tile/sfu_tile_round.sv",
+    "rtl/tile/sfu_tile_seed.sv",
+    "rtl/tile/sfu_tile_unpack.sv"
   ],
   "inc": [],
   "clocks": [
@@ -30,6 +40,7 @@
       "rtl/top/sfu_request_network.sv",
       "rtl/top/sfu_request_port.sv",
       "rtl/top/sfu_result_queue.sv",
+      "rtl/top/sfu_stall.sv",
       "rtl/top/sfu_table_address.sv",
       "rtl/top/sfu_window.sv",
       "rtl/top/sfu_top.sv",
@@ -37,8 +48,7 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases",
-      "tables/sfu_coeff.hex"
+      "tests/cases"
     ],
     "instance": "dut.u_tile0",
     "seconds": 40,

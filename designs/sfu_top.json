@@ -6,6 +6,16 @@
     "rtl/common/sfu_sync.sv",
     "rtl/common/sfu_coeff_sram.sv",
     "rtl/tile/sfu_tile.sv",
+    "rtl/tile/sfu_tile_booth.sv",
+    "rtl/tile/sfu_tile_booth_rows.sv",
+    "rtl/tile/sfu_tile_capture.sv",
+    "rtl/tile/sfu_tile_csa.sv",
+    "rtl/tile/sfu_tile_operands.sv",
+    "rtl/tile/sfu_tile_range.sv",
+    "rtl/tile/sfu_tile_ring.sv",
+    "rtl/tile/sfu_tile_round.sv",
+    "rtl/tile/sfu_tile_seed.sv",
+    "rtl/tile/sfu_tile_unpack.sv",
     "rtl/top/sfu_axi_slave.sv",
     "rtl/top/sfu_dispatch.sv",
     "rtl/top/sfu_lane.sv",
@@ -13,6 +23,7 @@
     "rtl/top/sfu_request_network.sv",
     "rtl/top/sfu_request_port.sv",
     "rtl/top/sfu_result_queue.sv",
+    "rtl/top/sfu_stall.sv",
     "rtl/top/sfu_table_address.sv",
     "rtl/top/sfu_window.sv",
     "rtl/top/sfu_top.sv"
@@ -49,8 +60,7 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases",
-      "tables/sfu_coeff.hex"
+      "tests/cases"
     ],
     "seconds": 40,
     "plusargs": [

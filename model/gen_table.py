@@ -97,6 +97,14 @@ def quantize(table_number, segment, values, weights):
     ones = np.ones_like(t)
     fixed_c0 = table_number == model.TABLE_EXP2 and segment == 0
 
+    # The rsqrt table is linear: its seed is squared a stage before the square term would be added.
+    if table_number == model.TABLE_RSQRT:
+        c0, c1 = lawson(np.vstack([ones, t]).T, values[sample], weights[sample])
+        field1 = int(round(sign1 * c1 * 2.0**q1))
+        residual = values - sign1 * field1 * 2.0**-q1 * T_ALL
+        c0 = 0.5 * (residual[sample].max() + residual[sample].min())
+        return int(round((c0 - 1.0) * 2.0**model.C0_BITS)), field1, 0
+
     # Fix c0 at exactly 1 for exp2 at f = 0, so integer arguments give exactly 2^n.
     if fixed_c0:
         basis = np.vstack([t, t * t]).T

@@ -130,19 +130,33 @@ def _addresses(func, a, b):
     return U64(_table_number(func) << 6) | _segment_bits(func, a, b)
 
 
-def seed(table_number, d, word):
-    """Seed polynomial c0 + c1*t + c2*t^2 evaluated exactly and rounded to 32 bits (2^-31 units)."""
+def _linear_part(table_number, d, word):
+    """c0 + c1*t with the rounding constant, exact in 2^-60 units."""
     c0 = (word >> U64(35)) & U64((1 << C0_BITS) - 1)
     c1 = (word >> U64(13)) & U64((1 << C1_BITS) - 1)
-    c2 = word & U64((1 << C2_BITS) - 1)
-    total = (c0 + U64(1 << C0_BITS)) << U64(31)
+    total = ((c0 + U64(1 << C0_BITS)) << U64(31)) + U64(1 << 28)
     linear = (c1 * d) << U64(43 - Q1[table_number])
     if C1_NEGATIVE[table_number]:
-        total = total - linear
-    else:
-        total = total + linear
-    total = total + ((c2 * (d * d)) << U64(26 - Q2[table_number]))
-    return (total + U64(1 << 28)) >> U64(29)
+        return total - linear
+    return total + linear
+
+
+def seed(table_number, d, word):
+    """Seed polynomial c0 + c1*t + c2*t^2 evaluated exactly and rounded to 32 bits (2^-31 units)."""
+    c2 = word & U64((1 << C2_BITS) - 1)
+    total = _linear_part(table_number, d, word) + ((c2 * (d * d)) << U64(26 - Q2[table_number]))
+    return total >> U64(29)
+
+
+def seed_root(d, word):
+    """16-bit rsqrt seed y' = 2/sqrt(m') in 2^-15 units, from c0 and c1 with c1 cut to 14 bits and d to 13.
+
+    rsqrt and square root need only this short seed, which is ready a stage before the full one, so the seed
+    unit squares it in time. The rsqrt table is linear (c2 = 0) and its c1 is negative.
+    """
+    c0 = (word >> U64(35)) & U64((1 << C0_BITS) - 1)
+    c1 = (word >> U64(13)) & U64((1 << C1_BITS) - 1)
+    return ((((c0 + U64(1 << C0_BITS)) << U64(3)) + U64(1) - (c1 >> U64(8)) * (d >> U64(4))) >> U64(17)) & U64(0xFFFF)
 
 
 def _round_and_pack(value, base_exponent, sign):
@@ -186,12 +200,11 @@ def _newton_reciprocal(y, significand):
     return _ring_pass(y >> U64(8), _shift_right_signed(error, 16), y << U64(31), False)
 
 
-def _newton_rsqrt(y, significand):
-    """Passes 1 and 2 of rsqrt and sqrt: y1 = y + (y/2)*(1 - m'*y^2), in 2^-62 units, with y cut to 16 bits."""
-    truncated = y >> U64(16)
+def _newton_rsqrt(truncated, significand):
+    """Passes 1 and 2 of rsqrt and sqrt: y1 = y + (y/2)*(1 - m'*y^2), in 2^-60 units, from the 16-bit seed."""
     square = truncated * truncated
     error = _ring_pass(square, significand, U64(1 << 55), True)
-    return _ring_pass(_shift_right_signed(error, 10), truncated, truncated << U64(46), False)
+    return _ring_pass(_shift_right_signed(error, 12), truncated, truncated << U64(44), False)
 
 
 def _remainder_round(truncated, remainder, exact_low, exact_high):
@@ -230,9 +243,10 @@ def _sqrt_operand(exponent, significand):
 def _sqrt(a, table):
     _, exponent, fraction, significand, _, _, _, _ = _unpack(a)
     operand, half_exponent = _sqrt_operand(exponent, significand)
-    y = seed(TABLE_RSQRT, (fraction >> U64(1)) & U64(0x1FFFF), table[_addresses(SQRT, a, a)])
-    y1 = _newton_rsqrt(y, operand)
-    root = _ring_pass(y1 >> U64(31), operand, U64(0), False)
+    d = (fraction >> U64(1)) & U64(0x1FFFF)
+    word = table[_addresses(SQRT, a, a)]
+    y1 = _newton_rsqrt(seed_root(d, word), operand)
+    root = _ring_pass(y1 >> U64(29), operand, U64(0), False)
     truncated = root >> U64(31)
     middle = (truncated << U64(1)) | U64(1)
     remainder = _ring_pass(middle, middle, operand << U64(25), True)
@@ -255,9 +269,10 @@ def _reciprocal(a, table):
 def _rsqrt(a, table):
     _, exponent, fraction, significand, _, _, _, _ = _unpack(a)
     operand, half_exponent = _sqrt_operand(exponent, significand)
-    y = seed(TABLE_RSQRT, (fraction >> U64(1)) & U64(0x1FFFF), table[_addresses(RSQRT, a, a)])
-    y1 = _newton_rsqrt(y, operand)
-    bits, overflow, underflow = _round_and_pack(y1, -half_exponent - 62, U64(0))
+    d = (fraction >> U64(1)) & U64(0x1FFFF)
+    word = table[_addresses(RSQRT, a, a)]
+    y1 = _newton_rsqrt(seed_root(d, word), operand)
+    bits, overflow, underflow = _round_and_pack(y1, -half_exponent - 60, U64(0))
     exact = (fraction == 0) & ((exponent & U64(1)) == 1)
     return bits, _flags_of(overflow, underflow, exact)
 

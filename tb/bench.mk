@@ -1,1 +1,64 @@
-# tb targets
+# sfu_top testbench
+
+BENCH_DIR ?= $(BUILD)/bench
+BENCH_JSON := designs/sfu_top.json
+BENCH_TOP := sfu_top_tb
+BENCH_SOURCES := tb/sfu_top_tb.sv
+BENCH_CASES ?= tests/cases
+BENCH_PERIOD_NS ?= 1.25
+
+# RTL files and runs come from the design description once it exists. The project's own simulations add
+# the behavioural cell models, and any RTL source that the list leaves out.
+ifneq ($(wildcard $(BENCH_JSON)),)
+BENCH_LISTED := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(BENCH_JSON)"))["files"]))')
+BENCH_RTL ?= $(BENCH_LISTED) $(filter-out $(BENCH_LISTED),$(wildcard rtl/common/*.sv rtl/tile/*.sv rtl/top/*.sv)) \
+	$(wildcard tb/cells/*.sv)
+BENCH_RUNS ?= $(shell python3 -c 'import json; print(" ".join(run.replace("+", "").replace(" ", ",") for run in json.load(open("$(BENCH_JSON)"))["bench"]["plusargs"]))')
+else
+BENCH_RTL ?= rtl/common/sfu_pkg.sv $(filter-out rtl/common/sfu_pkg.sv,$(wildcard rtl/common/*.sv)) \
+	$(wildcard rtl/tile/*.sv) $(wildcard rtl/top/*.sv) $(wildcard tb/cells/*.sv)
+BENCH_RUNS ?= test=workload test=idle test=latency test=mix,seed=1 test=mix,seed=2 test=result_hold \
+	test=divide_load test=axi_window test=resets test=stall
+endif
+
+BENCH_BIN := $(BENCH_DIR)/obj/V$(BENCH_TOP)
+
+.PHONY: bench bench-build bench-cases bench-cases-check
+
+bench-build: $(BENCH_BIN)
+
+$(BENCH_BIN): $(BENCH_RTL) $(BENCH_SOURCES)
+	mkdir -p $(BENCH_DIR)
+	verilator --binary --timing -Wno-fatal --top-module $(BENCH_TOP) --build-jobs $(THREADS) \
+		-Mdir $(BENCH_DIR)/obj -o V$(BENCH_TOP) $(BENCH_RTL) $(BENCH_SOURCES) > $(BENCH_DIR)/build.log 2>&1 \
+		|| { tail -40 $(BENCH_DIR)/build.log; exit 1; }
+
+# Run every entry from the project's root, the period last, and fail on any run that does not end in BENCH PASS.
+bench: $(BENCH_BIN)
+	@mkdir -p $(BENCH_DIR)/logs
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+		arguments="$$(echo $$run | sed 's/^/+/; s/,/ +/g')"; \
+		log=$(BENCH_DIR)/logs/$$(echo $$run | tr '=,' '-_').log; \
+		start=$$(date +%s%N); \
+		$(BENCH_BIN) $$arguments +cases=$(BENCH_CASES) +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+		status=$$?; \
+		milliseconds=$$((($$(date +%s%N) - start) / 1000000)); \
+		last=$$(grep -v '^- ' $$log | tail -1); \
+		if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+			printf 'PASS  %-28s %6d ms  %s\n' "$$arguments" $$milliseconds "$$(grep '^FIGURE' $$log | sed 's/^FIGURE //' | tr '\n' ' ')"; \
+		else \
+			printf 'FAIL  %-28s %6d ms  %s\n' "$$arguments" $$milliseconds "$$(grep -m1 'BENCH FAIL\|%Error' $$log)"; \
+			failed=$$((failed + 1)); \
+		fi; \
+	done; \
+	echo "bench: $$failed failed"; \
+	test $$failed -eq 0
+
+# Regenerate the cases from the reference model and the coefficient table.
+bench-cases:
+	python3 tests/gen_cases.py --model model/sfu_model.py --table tables/sfu_coeff.hex --out $(BENCH_CASES)
+
+# Fail when the cases no longer match the reference model or the coefficient table.
+bench-cases-check:
+	python3 tests/gen_cases.py --model model/sfu_model.py --table tables/sfu_coeff.hex --out $(BENCH_CASES) --check
