@@ -13,8 +13,7 @@ module sfu_output_buffer
 
   output logic                   head_valid,
   output logic [RES_WIDTH+2:0]   head_word,
-  output logic                   stays_full,
-  output logic                   fills_on_write
+  output logic                   nearly_full
 );
 
   localparam int DEPTH = 4;
@@ -64,10 +63,9 @@ module sfu_output_buffer
       head_word = head_word | ({(RES_WIDTH+3){read_select[i]}} & entry[i]);
   end
 
-  // Report whether the buffer holds three or more entries after this edge, counting the tile's write but not this
-  // cycle's read. The read comes from the core arbiters and the write arrives late, so neither can reach the stall
-  // ports in time. Leaving the read out can only set the stall a cycle early.
-  assign stays_full = count >= 3'd3;
-  assign fills_on_write = count == 3'd2;
+  assign nearly_full = count >= 3'd3;
+
+  // The stall must keep the buffer from overflowing.
+  buffer_no_overflow: assert property (@(posedge clk) disable iff (reset) !(write && !read && count == 3'(DEPTH)));
 
 endmodule

@@ -6,23 +6,15 @@ module sfu_stall
   input  logic             clk,
   input  logic             reset,
 
-  input  logic [TILES-1:0] stays_full,
-  input  logic [TILES-1:0] fills_on_write,
-  input  logic [TILES-1:0] result_valid,
+  input  logic [TILES-1:0] nearly_full,
 
   output logic             stall_next,
   output logic             stall_q
 );
 
-  logic             hold;
-  logic [TILES-1:0] fill;
-
-  // Set the stall when any output buffer holds three or more entries after this edge, not counting this cycle's read.
-  // The tile results leave their registers late in the cycle, so each enters through one AND-OR level at the end. The
-  // unit stands alone so that synthesis keeps that level next to the output.
-  assign hold = ~reset & (|stays_full);
-  assign fill = fills_on_write & {TILES{~reset & ~stall_q}};
-  assign stall_next = hold | (|(fill & result_valid));
+  // Set the stall from the buffer counts alone, so the tiles' late results stay out of the broadcast path. One more
+  // result can be written after the decision, which the fourth entry absorbs.
+  assign stall_next = ~reset & (|nearly_full);
 
   always_ff @(posedge clk) begin
     if (reset)

@@ -458,8 +458,7 @@ module sfu_top
   logic [TILES-1:0][RES_WIDTH-1:0] buffer_data;
   logic [TILES-1:0]                buffer_take;
   logic [CORES-1:0][TILES-1:0]     queue_take;
-  logic [TILES-1:0]                buffer_stays_full;
-  logic [TILES-1:0]                buffer_fills_on_write;
+  logic [TILES-1:0]                buffer_nearly_full;
 
   for (genvar t = 0; t < TILES; t++) begin : g_buffer
     sfu_output_buffer u_buffer (
@@ -471,8 +470,7 @@ module sfu_top
       .read           (buffer_take[t]),
       .head_valid     (buffer_valid[t]),
       .head_word      ({buffer_core[t], buffer_data[t]}),
-      .stays_full     (buffer_stays_full[t]),
-      .fills_on_write (buffer_fills_on_write[t])
+      .nearly_full    (buffer_nearly_full[t])
     );
   end
 
@@ -480,9 +478,7 @@ module sfu_top
   sfu_stall u_stall (
     .clk            (core_clk),
     .reset          (core_reset),
-    .stays_full     (buffer_stays_full),
-    .fills_on_write (buffer_fills_on_write),
-    .result_valid   (tile_res_valid),
+    .nearly_full    (buffer_nearly_full),
     .stall_next     (stall_next),
     .stall_q        (stall_q)
   );
