@@ -43,8 +43,8 @@ Core reset
 
 Configuration reset
    While the cfg_clk logic is in reset, the slave holds ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid``
-   and ``axi_rvalid`` low. The reset returns the slave to idle, drops a staged low half and any access that has not been
-   answered, and sets LANE_SEL to 0. Everything else keeps running, including table reads by operations in flight. The
+   and ``axi_rvalid`` low. The reset returns the slave to idle, clears the staged low half to 0, drops any access that has
+   not been answered, and sets LANE_SEL to 0. Everything else keeps running, including table reads by operations in flight. The
    slave accepts accesses from the first cfg_clk cycle after it leaves reset.
 
 Request ports
@@ -138,7 +138,8 @@ Result ports
 A result is taken in a cycle in which valid and ready are both high, and the port can offer the next result in the
 following cycle. Results for one core come back in any order; the tag tells them apart. A core that holds
 ``coreC_res_ready`` low delays only its own results. Each core has 12 result credits. A credit is taken when one of
-the core's requests enters the request network, and returned when a result is taken at the core's result port. A core
+the core's requests enters the request network, and returned in the cycle after a result is taken at the core's result
+port. A core
 without credits still has its requests accepted into its two-entry buffer, and then sees ``coreC_req_ready`` fall.
 
 Latency
@@ -208,9 +209,11 @@ write data may arrive in either order or together.
    * - 0x808
      - STATUS
      - RO
-     - Bit 0 stall: the global stall register. Bit 1 busy: an operation is in flight anywhere in the pool.
+     - Bit 0 stall: the global stall register. Bit 1 busy: a request waits at a port, or a result credit is out, so an operation is in flight somewhere in the
+       pool.
        Bit 2 core_in_reset: the core_clk logic is in reset. Other bits read as 0.
 
+Register addresses are decoded on all twelve bits, so 0x801 is not ID. In the window, address bits [1:0] are ignored.
 A read of any other address returns SLVERR (``2'b10``) with data 0. A write to any other address returns SLVERR and
 changes nothing. A write to ID or STATUS returns OKAY and changes nothing. Register accesses are answered whether or not
 the core_clk logic is in reset.
@@ -222,8 +225,8 @@ Coefficient window
    * A write of a high half writes ``{high half, staged low half}`` into word w of every lane's SRAM, in one core_clk
      cycle, and is then answered OKAY. In that cycle no lane reads its SRAM and the request network grants nothing.
      Write the low half first: the staged value is not cleared by the write.
-   * A read of either half reads word w from the SRAM of lane LANE_SEL in one core_clk cycle, in which that lane
-     takes no grant, and returns the addressed half with OKAY. If LANE_SEL is not below the number of lanes, the read
+   * A read of either half reads word w from the SRAM of lane LANE_SEL, as LANE_SEL stood when the read address was
+     accepted, in one core_clk cycle, in which that lane takes no grant, and returns the addressed half with OKAY. If LANE_SEL is not below the number of lanes, the read
      returns SLVERR with data 0 and reads nothing.
    * The slave does not accept a window address (``axi_awready`` or ``axi_arready`` stays low for it) while the core_clk
      logic is in reset.

@@ -12,8 +12,9 @@ Data flow
 
 A request enters a two-entry buffer at its port, so that ``coreC_req_ready`` comes from a register. The table address
 of the request at the head of the buffer is computed there. Each cycle the request network grants up to one request per
-lane. A round-robin pointer rotates the eight requests, a three-level prefix count numbers the valid ones, and a
-three-stage compaction network steers the first of them onto the free lanes. A grant writes the lane register and
+lane. A round-robin pointer rotates the eight requests, and a three-level prefix count gives each valid request its rank
+from the pointer. Each free lane then takes the request whose rank equals the lane's own position among the free lanes.
+This one-hot steering behaves as a three-stage compaction network would, with fewer levels of logic. A grant writes the lane register and
 applies the table address to the lane's SRAM on the same edge. A core is granted only while it holds a result credit,
 and a lane only while its registered ``lane_free`` flag is set, so the network never waits on a signal computed in the
 same cycle.
