@@ -259,11 +259,12 @@ The seed is the exact sum, in 2^-60 units, rounded to 32 bits in 2^-31 units:
 
 .. code-block:: text
 
-   S = (2^29 + C0) * 2^31 + 2^28 - C1 * d * 2^(43 - Q1) + C2 * d^2 * 2^(26 - Q2)     (+ C1 term for exp2)
-   Y = S >> 29
+   S = ((2^29 + C0) * 2^31 + 2^28 - C1 * d * 2^(43 - Q1) + C2 * d^2 * 2^(26 - Q2)) mod 2^61     (+ C1 term for exp2)
+   Y = S[60:29]
 
 Q1 and Q2 are the exponents of the scales above. The seed unit forms every partial product, so nothing is truncated
-before the one rounding.
+before the one rounding. The sum is 61 bits wide. A word whose c0 is close to its largest value can carry out of it
+through the c2 term, or the c1 term of exp2, and the seed then wraps.
 
 rsqrt and square root use a 16-bit seed R in 2^-15 units of 2/sqrt(m') instead, formed from c0 and from c1 and d cut
 to 14 and 13 bits:
@@ -323,7 +324,7 @@ P[54:31] is the quotient or root truncated after the third pass.
      - e = 1 - m*y, minus, 2^-55
    * - 1 / a, a / b: 2
      - Y >> 8
-     - P >> 16, arithmetic
+     - P[41:16], two's complement
      - Y * 2^31
      - y1 = y + y*e, 2^-63
    * - a / b: 3
@@ -342,7 +343,7 @@ P[54:31] is the quotient or root truncated after the third pass.
      - 2^55
      - e = 1 - m' * y^2, minus, 2^-55
    * - sqrt, 1 / sqrt: 2
-     - P >> 12, arithmetic
+     - P[44:12], two's complement
      - R
      - R * 2^44
      - y1 = y + (y/2)*e, 2^-60
@@ -374,6 +375,21 @@ P[54:31] is the quotient or root truncated after the third pass.
 
 log2 repeats its only pass. The seed error is at most 2^-23 for reciprocal, so e^2 and the operand cuts leave y1 within
 about 2^-38. rsqrt and square root reach about 2^-27, well inside the half ulp that the remainder test needs.
+
+Every operand is cut to its field as the table shows. With the generated table the error terms fit their fields:
+\|e\| stays below 2^-23 for reciprocal, where P[41:16] holds up to 2^-14, and below 2^-12.9 for rsqrt, where
+P[44:12] holds up to 2^-11. A table that is loaded with other words can give larger terms. They are then cut
+to the field, and the truncated quotient or root T keeps its 24 bits. Such results are wrong, but they are the same
+in the tile and in the model, because the model applies the same cuts.
+
+Loaded tables
+~~~~~~~~~~~~~
+
+Software loads the table, so a tile must match the model for any 256 words, not just the generated ones. You can
+check this with ``make tile-test``. It runs the tile testbench on the generated table and on three tables written
+by ``tests/tile/random_table.py`` from the test seed: one of random 64-bit words, one whose c0, c1 and c2 are each
+zero, all ones or random, and the generated table with one bit flipped in every word. Random words almost never reach
+the wrap of the seed sum, while the table at the limits reaches it in about 5% of its vectors.
 
 Tile stages
 -----------

@@ -38,6 +38,9 @@ Q1 = (27, 27, 27, 28)
 Q2 = (24, 23, 26, 26)
 C1_NEGATIVE = (True, True, False, True)
 
+# The seed sum is formed modulo 2^61 and the seed is its bits 60 to 29.
+SEED_SUM_BITS = 61
+
 # ln 2 rounded to 32 fraction bits
 LN2_FIXED = 0xB17217F8
 
@@ -49,8 +52,15 @@ def _u64(value):
     return np.asarray(value, dtype=np.uint64)
 
 
-def _shift_right_signed(value, amount):
-    return (value.view(np.int64) >> np.int64(amount)).view(np.uint64)
+def _signed_field(value, low, width):
+    """Bits low + width - 1 to low of value, sign-extended to 64 bits, as a ring operand port takes them."""
+    field = (value >> U64(low)) & U64((1 << width) - 1)
+    sign = (field >> U64(width - 1)) & U64(1)
+    return field | (U64(0) - sign) << U64(width)
+
+
+def _unsigned_field(value, low, width):
+    return (value >> U64(low)) & U64((1 << width) - 1)
 
 
 def _ring_pass(a, b, c, negate):
@@ -142,10 +152,14 @@ def _linear_part(table_number, d, word):
 
 
 def seed(table_number, d, word):
-    """Seed polynomial c0 + c1*t + c2*t^2 evaluated exactly and rounded to 32 bits (2^-31 units)."""
+    """Seed polynomial c0 + c1*t + c2*t^2 evaluated exactly and rounded to 32 bits (2^-31 units).
+
+    The sum wraps at 2^61 and the seed keeps 32 bits. A word far from the generated one then gives a wrong seed,
+    and the same one as the tile.
+    """
     c2 = word & U64((1 << C2_BITS) - 1)
     total = _linear_part(table_number, d, word) + ((c2 * (d * d)) << U64(26 - Q2[table_number]))
-    return total >> U64(29)
+    return _unsigned_field(total, 29, SEED_SUM_BITS - 29)
 
 
 def seed_root(d, word):
@@ -195,16 +209,22 @@ def _flags_of(overflow, underflow, exact):
 
 
 def _newton_reciprocal(y, significand):
-    """Passes 1 and 2 of reciprocal and divide: y1 = y + y*(1 - m*y), in 2^-63 units."""
+    """Passes 1 and 2 of reciprocal and divide: y1 = y + y*(1 - m*y), in 2^-63 units.
+
+    The second pass takes e from bits 41 to 16, a 26-bit two's complement multiplier.
+    """
     error = _ring_pass(y, significand, U64(1 << 55), True)
-    return _ring_pass(y >> U64(8), _shift_right_signed(error, 16), y << U64(31), False)
+    return _ring_pass(y >> U64(8), _signed_field(error, 16, 26), y << U64(31), False)
 
 
 def _newton_rsqrt(truncated, significand):
-    """Passes 1 and 2 of rsqrt and sqrt: y1 = y + (y/2)*(1 - m'*y^2), in 2^-60 units, from the 16-bit seed."""
+    """Passes 1 and 2 of rsqrt and sqrt: y1 = y + (y/2)*(1 - m'*y^2), in 2^-60 units, from the 16-bit seed.
+
+    The second pass takes e from bits 44 to 12, a 33-bit two's complement multiplicand.
+    """
     square = truncated * truncated
     error = _ring_pass(square, significand, U64(1 << 55), True)
-    return _ring_pass(_shift_right_signed(error, 12), truncated, truncated << U64(44), False)
+    return _ring_pass(_signed_field(error, 12, 33), truncated, truncated << U64(44), False)
 
 
 def _remainder_round(truncated, remainder, exact_low, exact_high):
@@ -223,7 +243,9 @@ def _divide(a, b, table):
     y = seed(TABLE_RECIP, fraction_b & U64(0x1FFFF), table[_addresses(DIV, a, b)])
     y1 = _newton_reciprocal(y, significand_b)
     quotient = _ring_pass(y1 >> U64(32), dividend, U64(0), False)
-    truncated = quotient >> U64(31)
+
+    # keep bits 54 to 31 of the quotient, as the slot does for the fourth pass and the rounding
+    truncated = _unsigned_field(quotient, 31, 24)
     middle = (truncated << U64(1)) | U64(1)
     remainder = _ring_pass(significand_b, middle, dividend << U64(24), True)
     significand, exact = _remainder_round(truncated, remainder, U64(0) - significand_b, significand_b)
@@ -246,8 +268,10 @@ def _sqrt(a, table):
     d = (fraction >> U64(1)) & U64(0x1FFFF)
     word = table[_addresses(SQRT, a, a)]
     y1 = _newton_rsqrt(seed_root(d, word), operand)
-    root = _ring_pass(y1 >> U64(29), operand, U64(0), False)
-    truncated = root >> U64(31)
+    root = _ring_pass(_unsigned_field(y1, 29, 32), operand, U64(0), False)
+
+    # keep bits 54 to 31 of the root, as the slot does for the fourth pass and the rounding
+    truncated = _unsigned_field(root, 31, 24)
     middle = (truncated << U64(1)) | U64(1)
     remainder = _ring_pass(middle, middle, operand << U64(25), True)
     exact_low = U64(0) - ((truncated << U64(2)) | U64(1))

@@ -137,7 +137,7 @@ module sfu_tile_tb;
   initial begin
     string path;
     if (!$value$plusargs("vectors=%s", path))
-      path = "build/tile/vectors.hex";
+      path = "build/tile/vectors_generated.hex";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     void'($urandom(seed));
@@ -160,7 +160,13 @@ module sfu_tile_tb;
     disp_sel = 3'b0;
     disp_data = '0;
     stall = 1'b0;
-    repeat (5) @(posedge core_clk);
+
+    // Hold the tile's reset register low over the first edge. It starts random, and the RTL assertions would
+    // otherwise judge the random state before the reset has reached any register.
+    force dut.rst_n_q = 1'b0;
+    @(posedge core_clk);
+    release dut.rst_n_q;
+    repeat (4) @(posedge core_clk);
     rst_n = 1'b1;
   end
 
