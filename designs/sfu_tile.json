@@ -62,7 +62,9 @@
       "+test=divide_load",
       "+test=axi_window",
       "+test=resets",
-      "+test=stall"
+      "+test=stall",
+      "+test=sweep",
+      "+test=table"
     ],
     "timescale": "1ns/1ps"
   },

@@ -18,7 +18,7 @@ else
 BENCH_RTL ?= rtl/common/sfu_pkg.sv $(filter-out rtl/common/sfu_pkg.sv,$(wildcard rtl/common/*.sv)) \
 	$(wildcard rtl/tile/*.sv) $(wildcard rtl/top/*.sv) $(wildcard tb/cells/*.sv)
 BENCH_RUNS ?= test=workload test=idle test=latency test=mix,seed=1 test=mix,seed=2 test=result_hold \
-	test=divide_load test=axi_window test=resets test=stall
+	test=divide_load test=axi_window test=resets test=stall test=sweep test=table
 endif
 
 BENCH_BIN := $(BENCH_DIR)/obj/V$(BENCH_TOP)
@@ -27,9 +27,10 @@ BENCH_BIN := $(BENCH_DIR)/obj/V$(BENCH_TOP)
 
 bench-build: $(BENCH_BIN)
 
+# Build with the RTL's assertions on, so that every run also checks them.
 $(BENCH_BIN): $(BENCH_RTL) $(BENCH_SOURCES)
 	mkdir -p $(BENCH_DIR)
-	verilator --binary --timing -Wno-fatal --top-module $(BENCH_TOP) --build-jobs $(THREADS) \
+	verilator --binary --timing --assert -Wno-fatal --top-module $(BENCH_TOP) --build-jobs $(THREADS) \
 		-Mdir $(BENCH_DIR)/obj -o V$(BENCH_TOP) $(BENCH_RTL) $(BENCH_SOURCES) > $(BENCH_DIR)/build.log 2>&1 \
 		|| { tail -40 $(BENCH_DIR)/build.log; exit 1; }
 

@@ -7,7 +7,7 @@ module sfu_top_tb;
   localparam int CORES = 8;
   localparam int TAGS = 32;
   localparam int LANES = 4;
-  localparam int MAX_OPS = 8192;
+  localparam int MAX_OPS = 16384;
   localparam int TABLE_WORDS = 256;
   localparam int TRACE_LIMIT = 8;
 
@@ -1266,6 +1266,52 @@ module sfu_top_tb;
     run_section(2);
   endtask
 
+  // Write every word of the final table that differs from the loaded one, on an idle pool, and read each back
+  // from the lanes in turn.
+  task automatic load_final_table(string label);
+    int count;
+    read_expect(ADDR_STATUS, 32'h0, 32'h0000_0003, OKAY);
+    count = 0;
+    for (int word = 0; word < TABLE_WORDS; word++) begin
+      if (final_table[word] != expected_table[word]) begin
+        window_write(word, final_table[word], 1'b1);
+        window_check(count % LANES, word);
+        count++;
+      end
+    end
+    progress($sformatf("%s: %0d words written on an idle pool and read back", label, count));
+    if (count == 0)
+      fail($sformatf("%s: the final table changes no word", label));
+  endtask
+
+  task automatic run_sweep();
+    progress("sweep: every exponent of every function, both signs, three significands");
+    set_traffic(10, 10);
+    run_section(0);
+    progress("sweep: divides and square roots in every ring slot beside log2 operations");
+    set_traffic(0, 0);
+    run_section(1);
+    progress("sweep: exp2 seeds of segments 0 and 63 moved to a rounding tie");
+    load_final_table("sweep");
+    progress("sweep: exp2 arguments near 2^-32, spread over the tiles");
+    set_traffic(70, 0);
+    @(posedge core_clk);
+    gap_max = 8;
+    run_section(2);
+  endtask
+
+  task automatic run_table();
+    progress("table: a short mix on the generated table");
+    set_traffic(20, 10);
+    run_section(0);
+    wait_cycles(20);
+    progress("table: arbitrary words in every table");
+    load_final_table("table");
+    progress("table: every function on the changed words, and every exponent");
+    set_traffic(10, 10);
+    run_section(1);
+  endtask
+
   task automatic measure_window_access(output int read_cycles, output int write_cycles);
     int start;
     int word;
@@ -1468,6 +1514,8 @@ module sfu_top_tb;
       op_count++;
     if (op_count == 0)
       fail($sformatf("no operations in %s", path));
+    if (op_count == MAX_OPS)
+      fail($sformatf("%s holds more operations than the bench's %0d", path, MAX_OPS - 1));
     for (int core = 0; core < CORES; core++)
       core_length[core] = 0;
     for (int op = 0; op < op_count; op++) begin
@@ -1654,6 +1702,8 @@ module sfu_top_tb;
       "axi_window":  watchdog_cycles = 20000;
       "resets":      watchdog_cycles = 16000;
       "stall":       watchdog_cycles = 12000;
+      "sweep":       watchdog_cycles = 24000;
+      "table":       watchdog_cycles = 20000;
       default: begin
         max_errors = 1;
         fail($sformatf("unknown test %s", test_name));
@@ -1665,6 +1715,10 @@ module sfu_top_tb;
       read_table("axi_window_table1.hex", 1);
       read_table("axi_window_table2.hex", 2);
     end
+    if (test_name == "sweep")
+      read_table("sweep_table.hex", 2);
+    if (test_name == "table")
+      read_table("table_words.hex", 2);
     for (int word = 0; word < TABLE_WORDS; word++)
       expected_table[word] = 64'h0;
 
@@ -1688,6 +1742,8 @@ module sfu_top_tb;
       "axi_window":  run_axi_window();
       "resets":      run_resets();
       "stall":       run_stall();
+      "sweep":       run_sweep();
+      "table":       run_table();
       default: ;
     endcase
     finish_run();

@@ -364,6 +364,160 @@ def stall_cases(rng, operands):
     return cases
 
 
+def sweep_operand(rng, sign, exponent, position):
+    # fraction 0, all ones, then random, so every binade sees both ends and its middle
+    fraction = (0, 0x7FFFFF)[position] if position < 2 else rng.getrandbits(23)
+    return make_bits(sign, exponent, fraction)
+
+
+def sweep_cases(rng, operands, significands):
+    # every exponent of every function, both signs; divide sweeps each operand in turn
+    cases = CaseFile("sweep")
+    sweep = []
+    for func, swept_b in ((RECIP, False), (RSQRT, False), (SQRT, False), (EXP2, False), (LOG2, False),
+                          (DIV, False), (DIV, True)):
+        for exponent in range(256):
+            for sign in (0, 1):
+                for position in range(significands):
+                    swept = sweep_operand(rng, sign, exponent, position)
+                    other = operands.normal(87, 167) if func == DIV else rng.getrandbits(32)
+                    sweep.append((func, other, swept) if swept_b else (func, swept, other))
+    for func in (RESERVED6, RESERVED7):
+        for _ in range(16):
+            sweep.append((func, rng.getrandbits(32), rng.getrandbits(32)))
+
+    # mix the functions, so that every tile sees them side by side
+    rng.shuffle(sweep)
+    for index, (func, a, b) in enumerate(sweep):
+        cases.add(0, index % CORES, func, a, b)
+
+    # Divides and square roots keep their ring slot for four passes while log2 operations, which read their
+    # add-or-subtract choice in both passes, enter and leave the other two slots.
+    for core in range(CORES):
+        for _ in range(160):
+            if rng.random() < 0.5:
+                func = rng.choice(FOUR_PASS)
+                cases.add(1, core, func, *operands.typical(func))
+            else:
+                exponent = rng.choice([rng.randint(100, 126), rng.randint(128, 160)])
+                cases.add(1, core, LOG2, make_bits(0, exponent, rng.getrandbits(23)), rng.getrandbits(32))
+    return cases
+
+
+def tie_words(base):
+    # Put the exp2 seed of segment 0 exactly on a rounding tie, and the one of segment 63 just below a
+    # rounding boundary at d = 0x1FFFF, so that the last bit of floor(a * 2^32) decides the result for
+    # arguments near 2^-32. The second word moves c0 by one unit and c1 by 3,174 units from the generated
+    # word, found by a search with the model.
+    table = list(base)
+    table[2 * 64 + 0] = (base[2 * 64 + 0] & ((1 << 35) - 1)) | (0x20 << 35)
+    table[2 * 64 + 63] = 0xFA7C18457AB59E95
+    return table
+
+
+def check_tie(model, table):
+    # Stop if a new generated table leaves the two sides of floor(a * 2^32) with the same result.
+    for below, above in ((0x2D800000, 0x2F800000), (0xAF800000, 0xAF800001)):
+        if model.evaluate(EXP2, below, 0, table) == model.evaluate(EXP2, above, 0, table):
+            sys.exit(f"the exp2 tie words no longer separate {below:08x} from {above:08x}; search them again")
+
+
+def tie_cases(cases, rng, section):
+    for _ in range(2):
+        for exponent in range(90, 98):
+            for sign in (0, 1):
+                for fraction in (0, 1, 0x7FFFFF, rng.getrandbits(23)):
+                    cases.add(section, rng.randrange(CORES), EXP2, make_bits(sign, exponent, fraction),
+                              rng.getrandbits(32))
+
+    # many at 2^-32, where floor(a * 2^32) moves from 0 to 1 (or from -1 to -2), so that every tile gets some
+    for _ in range(48):
+        for sign in (0, 1):
+            cases.add(section, rng.randrange(CORES), EXP2, make_bits(sign, 95, rng.getrandbits(23)),
+                      rng.getrandbits(32))
+    for _ in range(64):
+        value = rng.randint(-20, 20) + rng.choice([0.0, 1.0 / 128, -1.0 / 128, 63.5 / 64])
+        cases.add(section, rng.randrange(CORES), EXP2, float_bits(value), rng.getrandbits(32))
+
+
+def segment_operand(rng, func, segment, sign, exponent):
+    # an operand whose table address has the given segment, at the given sign and exponent
+    if func in (SQRT, RSQRT):
+        exponent = (exponent & ~1) | (segment >> 5)
+        return make_bits(sign, exponent, ((segment & 31) << 18) | rng.getrandbits(18))
+    if func == EXP2:
+        value = exponent + (segment + rng.random()) / 64.0
+        return float_bits(-value if sign else value)
+    return make_bits(sign, exponent, (segment << 17) | rng.getrandbits(17))
+
+
+def arbitrary_words(rng, base):
+    # Per table: neighbouring segments' words, random words, one random field, all zeros and all ones.
+    table = list(base)
+    changed = []
+    for number in range(4):
+        segments = rng.sample(range(64), 12)
+        for position, segment in enumerate(segments):
+            word = number * 64 + segment
+            if position < 4:
+                neighbour = segment + 1 if segment < 63 else segment - 1
+                table[word] = base[number * 64 + neighbour]
+            elif position < 7:
+                table[word] = rng.getrandbits(64)
+            elif position < 10:
+                shift, width = rng.choice([(35, 29), (13, 22), (0, 13)])
+                mask = ((1 << width) - 1) << shift
+                table[word] = (base[word] & ~mask) | (rng.getrandbits(width) << shift)
+            elif position == 10:
+                table[word] = 0
+            else:
+                table[word] = 2 ** 64 - 1
+            changed.append(word)
+    return table, sorted(changed)
+
+
+def table_cases(rng, operands, model, changed):
+    cases = CaseFile("table")
+    for core in range(CORES):
+        for _ in range(24):
+            func = pick_function(rng)
+            cases.add(0, core, func, *operands.typical(func))
+
+    # every function on every changed word, over its binades
+    users = {0: (RECIP, DIV, RESERVED6), 1: (RSQRT, SQRT), 2: (EXP2,), 3: (LOG2,)}
+    index = 0
+    for word in changed:
+        number, segment = word >> 6, word & 63
+        for func in users[number]:
+            for step in range(24 if func == EXP2 else 12):
+                sign = step & 1
+                if func == EXP2:
+                    exponent = rng.randint(0, 126)
+                elif func in (SQRT, RSQRT, LOG2) and rng.random() < 0.6:
+                    sign, exponent = 0, rng.randint(1, 254)
+                else:
+                    exponent = rng.randint(1, 254)
+                operand = segment_operand(rng, func, segment, sign, exponent)
+                if func == DIV:
+                    a, b = operands.normal(1, 254), operand
+                else:
+                    a, b = operand, rng.getrandbits(32)
+                if model.table_address(func, a, b) != word:
+                    continue
+                cases.add(1, index % CORES, func, a, b)
+                index += 1
+
+    # and a sweep of every exponent with random significands
+    for func in (RECIP, RSQRT, SQRT, EXP2, LOG2, DIV):
+        for exponent in range(256):
+            for sign in (0, 1):
+                swept = sweep_operand(rng, sign, exponent, 2)
+                a, b = (swept, operands.normal(1, 254)) if func == DIV else (swept, rng.getrandbits(32))
+                cases.add(1, index % CORES, func, a, b)
+                index += 1
+    return cases
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--model", default="model/sfu_model.py")
@@ -375,9 +529,12 @@ def main():
     if options.check:
         with tempfile.TemporaryDirectory() as fresh:
             generate(options, fresh)
-            stale = [name for name in sorted(os.listdir(fresh))
+            written = sorted(os.listdir(fresh))
+            stale = [name for name in written
                      if not os.path.exists(os.path.join(options.out, name))
                      or open(os.path.join(fresh, name)).read() != open(os.path.join(options.out, name)).read()]
+        # a case file that the generator no longer writes is stale too
+        stale += [name for name in sorted(os.listdir(options.out)) if name.endswith(".hex") and name not in written]
         if stale:
             sys.exit(f"stale cases in {options.out}: {' '.join(stale)}; run make bench-cases")
         print(f"cases in {options.out} match the model and the table")
@@ -425,6 +582,28 @@ def generate(options, out):
         changed = cases.write(out, header, model, {0: (base, base), 1: (base, first), 2: (second, second)})
         if changed < 100:
             sys.exit("too few operations see the table change during traffic")
+
+        # exponent sweep, ring slot pattern, and exp2 seeds at a rounding tie after an idle table change
+        rng = random.Random(options.seed + 1)
+        operands = Operands(rng)
+        cases = sweep_cases(rng, operands, 3)
+        tie_words_list = tie_words(base_words)
+        tie_cases(cases, rng, 2)
+        write_table(os.path.join(out, "sweep_table.hex"),
+                    f"{header}: the table with exp2 seeds at a rounding tie", tie_words_list)
+        tie = load_words(model, tie_words_list, scratch, "tie.hex")
+        check_tie(model, tie)
+        cases.write(out, header, model, {0: (base, base), 1: (base, base), 2: (tie, tie)})
+
+        # arbitrary words loaded on an idle pool
+        rng = random.Random(options.seed + 2)
+        operands = Operands(rng)
+        arbitrary_list, changed_list = arbitrary_words(rng, base_words)
+        write_table(os.path.join(out, "table_words.hex"),
+                    f"{header}: the table with arbitrary words", arbitrary_list)
+        arbitrary = load_words(model, arbitrary_list, scratch, "arbitrary.hex")
+        table_cases(rng, operands, model, changed_list).write(out, header, model,
+                                                              {0: (base, base), 1: (arbitrary, arbitrary)})
 
 
 if __name__ == "__main__":
