@@ -90,8 +90,11 @@ Sign-off checks of the sources
 
 CI runs ``signoff run`` with ``--only lock,design,bench,mutants`` on both levels. The tile is tested where it stands, by
 the top-level bench, with ``dut.u_tile0`` as its instance. The bench is built with ``--assert``, so the RTL's own
-assertions (free ring slot at every dispatch, no two operations in one slot, no output-buffer overflow) are checked in
-every run.
+assertions (free ring slot at every dispatch, no two operations in one slot, no output-buffer overflow, no spare-entry
+overflow in a lane, no grant into a lane that is not free) are checked in every run. With ``lane_free`` held high in a
+copy of the RTL, eight of the twelve runs stop at the spare-entry assertion. A probe in a copy of the RTL counted both
+spare entries of a lane full 13 to 389 times in each of the ``stall``, ``mix``, ``divide_load``, ``axi_window``,
+``resets``, ``sweep`` and ``table`` runs, so the case of design-review finding S1 is reached.
 
 In the mutant check on the top with the twelve runs, 29 of the 30 mutants drawn over all modules and 19 of the 20 in
 control logic were caught. Before the ``sweep`` and ``table`` runs were added, 28 of 30 were caught. The two survivors

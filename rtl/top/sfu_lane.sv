@@ -138,4 +138,8 @@ module sfu_lane
       lane_free <= ~|spare_next_valid;
   end
 
+  // Every granted operation must find a place, and grants follow lane_free.
+  spare_no_overflow: assert property (@(posedge clk) disable iff (reset) !(spare_push && (&spare_valid) && !spare_pop));
+  grant_when_free: assert property (@(posedge clk) disable iff (reset) !(grant && !lane_free));
+
 endmodule
