@@ -65,11 +65,12 @@ module sfu_tile_reset_tb;
   endtask
 
   // Check the control outputs in the middle of every cycle once reset has had time to act.
+  // Any X or Z bit makes the reduction X. Icarus gets $isunknown of a concatenation wrong inside an if.
   always @(negedge core_clk) begin
     if (checking) begin
-      if ($isunknown(slot_free))
+      if ((^slot_free) === 1'bx)
         report($sformatf("slot_free is %b", slot_free));
-      if ($isunknown(res_valid))
+      if ((^res_valid) === 1'bx)
         report($sformatf("res_valid is %b", res_valid));
       if (res_valid === 1'b1) begin
         results++;

@@ -1,0 +1,34 @@
+# Huaraz-SFU tile flow settings
+
+# netlist
+set design sfu_tile
+set macro_lefs {}
+set macro_libs {slow {} typical {} fast {}}
+
+# floorplan
+set die_width 99.036
+set die_height 68.04
+set core_margin 1.08
+set pin_layers {M3 M5}
+set pin_length 0.4
+set pin_edge_margin 2.0
+set tap_distance 25
+
+# power grid
+set grid_pin_layer M6
+
+# routing
+set signal_layers M2-M6
+set clock_layers M4-M6
+set top_routing_layer M6
+
+# placement
+set place_density 0.70
+set utilization_target 60.0
+
+# scan
+set chain_count 4
+set scan_chains {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  lappend scan_chains [list core_clk "scan_in\[$chain\]" "scan_out\[$chain\]"]
+}

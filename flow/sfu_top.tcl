@@ -1,0 +1,56 @@
+# Huaraz-SFU top flow settings
+
+# netlist
+set design sfu_top
+set tile_views $::env(SFU_TILE_VIEWS)
+set macro_lefs [list $platform/lef/fakeram_256x64.lef $tile_views/sfu_tile.lef]
+set macro_libs [dict create \
+  slow [list $platform/lib/NLDM/fakeram_256x64.lib $tile_views/sfu_tile_slow.lib] \
+  typical [list $platform/lib/NLDM/fakeram_256x64.lib $tile_views/sfu_tile_typical.lib] \
+  fast [list $platform/lib/NLDM/fakeram_256x64.lib $tile_views/sfu_tile_fast.lib]]
+
+# floorplan: two rows of four tiles around the spine
+set tile_width 99.036
+set tile_height 68.04
+set tile_columns 4
+set channel_width 8.1
+set spine_height 70.2
+set die_margin 4.05
+set die_width [expr {$tile_columns * $tile_width + ($tile_columns - 1) * $channel_width + 2 * $die_margin}]
+set die_height [expr {2 * $tile_height + $spine_height + 2 * $die_margin}]
+set north_tiles {u_tile0 u_tile1 u_tile2 u_tile3}
+set south_tiles {u_tile4 u_tile5 u_tile6 u_tile7}
+
+# SRAMs upright at the spine's centre, pins facing the centre
+set sram_gap 12.0
+set sram_centre_width 40.0
+set macro_halo 2.0
+
+# AXI4-Lite slave at the spine's west end
+set axi_region_width 30.0
+
+# pins
+set core_pin_layer M7
+set west_pin_layers {M4 M6}
+set pin_length 0.4
+set tap_distance 25
+
+# power grid
+set m7_strap_pitch 10.8
+set m8_strap_pitch 21.6
+set m9_strap_pitch 21.6
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_routing_layer M7
+
+# placement
+set place_density 0.60
+
+# scan: chains 32 to 39 on core_clk, and one of its own on cfg_clk
+set scan_chains {}
+for {set chain 32} {$chain < 40} {incr chain} {
+  lappend scan_chains [list core_clk "scan_in\[$chain\]" "scan_out\[$chain\]"]
+}
+lappend scan_chains {cfg_clk scan_cfg_in scan_cfg_out}

@@ -1,0 +1,22 @@
+# Tile abstract and timing views
+
+# Write one corner a session. With several corners loaded, every view gets the slow clock-to-output, which hides
+# hold misses at the top.
+source flow/common.tcl
+
+set corner $::env(SFU_CORNER)
+read_db $work/5_place.odb
+read_kit_libs $corner
+
+# The views mode leaves out port drivers, derates and uncertainty, which the top applies again.
+read_constraints views
+set_flow_rc
+estimate_parasitics -placement
+
+# The timing model would count the clock's source latency into its arcs, so clear it.
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -cell_name $design $work/${design}_$corner.lib
+
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $work/$design.lef
+}
