@@ -13,6 +13,7 @@ test: ci
 include model/model.mk
 include tb/bench.mk
 include flow/flow.mk
+include scripts/scripts.mk
 
 # the checks that run on every landing
 ci: ci-model ci-function ci-flow ci-early

@@ -1,4 +1,4 @@
-# Netlist helpers for the scan, reset and SLVT checks
+# Netlist reading and cell models for the scan, reset and SLVT checks
 
 # Stop the check with a FAIL line and a non-zero exit.
 proc fail {check message} {
