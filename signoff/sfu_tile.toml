@@ -7,6 +7,10 @@ synth = "build/sfu_tile/1_synth.v"
 odb = "build/sfu_tile/6_final.odb"
 gds = "build/sfu_tile/6_final.gds"
 
+# The tile has no SRAM, but the top-level bench that tests it where it stands holds the four coefficient SRAMs.
+[[macro]]
+name = "fakeram_256x64"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/sfu_tile.sdc"]
