@@ -1,0 +1,189 @@
+Implementation
+==============
+
+Each level is synthesized with OpenROAD-flow-scripts and then taken through the team's own OpenROAD stages:
+floorplan, power grid, global placement with the scan chains, and detailed placement with timing repair. ``make flow``
+builds both levels. Every stage saves its database under ``build/<level>/`` and writes a key with the hashes of its
+inputs, so make reruns only the stages whose inputs changed in content. The tile is built first, and its placed
+database gives the LEF and the Liberty views (slow, typical and fast, each written in a session of its own) that the top
+reads.
+
+Synthesis
+---------
+
+Both levels are mapped for the slow corner with LVT first, so that flip-flops and clock buffers come out LVT, RVT and
+SLVT next. The stock adder map is left out and adders go through ABC, and every module is kept, so that each cell
+carries its unit's name. ``DFFHQx4``, which has no scan twin, is kept out on make's command line. The top reads the
+tile as a black box.
+
+.. list-table:: Cells at the first synthesis by unit, tile (``make synth-tile``)
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Unit
+     - Cells
+     - Flip-flops
+   * - input capture and lane select
+     - 1,354
+     - 140
+   * - unpack and special values
+     - 2,366
+     - 219
+   * - exp2 range reduction
+     - 1,299
+     - 81
+   * - seed polynomial
+     - 12,225
+     - 439
+   * - multiply-add ring and sequencer
+     - 9,744
+     - 786
+   * - rounding, flags and pack
+     - 967
+     - 203
+   * - control, gates
+     - 24
+     - 5
+   * - total
+     - 27,979
+     - 1,873
+
+.. list-table:: Cells at the first synthesis by unit, top with LANES = 4 (``make synth-top``)
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Unit
+     - Cells
+     - Flip-flops
+   * - request ports and table address
+     - 4,967
+     - 1,208
+   * - request network
+     - 2,771
+     - 3
+   * - lanes with spare entries
+     - 3,828
+     - 1,432
+   * - assignment and dispatch
+     - 2,134
+     - 585
+   * - output buffers
+     - 3,336
+     - 1,528
+   * - core result queues
+     - 13,107
+     - 4,320
+   * - AXI4-Lite slave and window
+     - 971
+     - 174
+   * - stall, reset, rest
+     - 80
+     - 9
+   * - total
+     - 31,194
+     - 9,259
+
+Eight tiles and the top come to 255,026 cells at LANES = 4, against the specification's 183,000. The tile is 33% over
+its plan, mostly in the seed polynomial (12,225 cells against 3,500), whose exact evaluation of c0 + c1 d + c2 d^2 in
+carry-save form is mapped for speed. The top is 2.1 times its plan, mostly in the result queues (12 entries of 42 bits
+for each of the eight cores and their read multiplexers) and in the inverters that the inverted-output flip-flops add at
+module boundaries. Setting LANES to 3 would remove about 1,500 cells, which brings the total no nearer to 183,000 in any
+useful measure and would cut two-pass throughput to three results a cycle, below the specification's four. LANES
+therefore stays at 4. Both levels are well inside the specification's bars for synthesized cells (63,000 for the tile
+and 45,000 for the top, 1.5 times the limits' cell counts).
+
+Floorplans
+----------
+
+Tile
+   The tile's die is 99.036 x 68.04 um (6,739 um2), a core margin of 1.08 um all round. The first synthesis gave
+   3,642 um2 of cells, and 60% utilization with taps and scan needs about 6,100 um2 of core, so the planned 84 x 54 um
+   (4,536 um2) was widened and raised on the placement grid. The die keeps a ratio of about 3:2 so that two rows of four
+   still fit the top's 2:1 outline. All pins sit on the north edge, the pin edge, on M3 and M5 at a pitch of 0.146 um, in
+   the order of the dispatch bus, with the clock pin at the middle of the edge. The tile routes on M2 to M6 with the clock
+   on M4 to M6, and leaves M7 free. Its grid has M1 and M2 rails and M5 and M6 straps, with supply pins on M6.
+
+Top
+   The die is 428.544 x 214.38 um. The tiles sit in two rows of four with channels of 8.1 um, inside the specification's
+   12 um. The north row is placed mirrored (MX), so every pin edge faces the spine, which runs from y = 72.09 um to
+   142.29 um (70.2 um high). The four SRAMs stand upright at the spine's centre: lanes 0 and 1 west of it, mirrored with
+   their pins east, and lanes 2 and 3 east of it with their pins west, each with a 2 um halo. The AXI4-Lite slave's cells
+   are held in a region at the west end of the spine, next to its pins. Core pins 0 to 3 are on the north edge and 4 to 7
+   on the south edge on M7, over the two middle tiles of each row, at a pitch of 0.437 um. AXI4-Lite, clocks, resets and
+   scan are on the west edge on M4 and M6, at the spine. The top routes on M2 to M7, with M7 straps over the tiles at a
+   10.8 um pitch that land on the tiles' M6 pins, and M8 and M9 straps at 21.6 um.
+
+Spine routing
+   The plan counted about 960 wires westward past the SRAMs, against about 1,540 tracks on M4 and M6 after the grid.
+   ``flow/spine_route.tcl`` global-routes the placed top and counts the nets whose route guides cross a cut just west of
+   lane 0's SRAM, over the spine's 70.2 um:
+
+   .. list-table::
+      :header-rows: 1
+      :widths: 25 25 25 25
+
+      * - Layer
+        - Nets
+        - Tracks
+        - Use
+      * - M2
+        - 419
+        - 1,747
+        - 24%
+      * - M4
+        - 547
+        - 1,463
+        - 37%
+      * - M6
+        - 652
+        - 953
+        - 68%
+      * - all
+        - 1,562
+        - 4,163
+        - 38%
+
+   The demand is higher than the plan's count because the top's own logic spreads along the spine on both sides of
+   the cut, but every layer has room.
+
+Scan
+----
+
+After the floorplan every plain flip-flop is swapped for the ASAP7 SDFH of the same drive and threshold with its SE on
+``scan_en`` (``flow/scan.tcl``). After global placement the chains are stitched by location. The flip-flops are cut into
+bands of equal count by height, and each chain runs east along its band's upper half and back west along its lower half,
+so every chain starts and ends on the west side. A synchronizer's second stage follows its first directly, so that no
+chain ends on a first stage. Each tile has four chains of 468 or 469 flip-flops. The top has eight chains of 1,140 or
+1,141 core_clk flip-flops and one chain of the 137 cfg_clk flip-flops. Every clock gate is ICGx1 with its test enable on
+``scan_en``.
+
+Placement
+---------
+
+Global placement runs with timing and routability driven, then the chains are stitched, and detailed placement follows
+with timing repair at the slow corner (SS, 0.63 V, 100 C) with 5% derates and 40 ps of setup uncertainty, on ideal
+clocks. ``make check-floorplan`` holds the placed databases and the flow's settings to the floorplan and scan targets:
+utilization, keep-outs, pin sides, macro orientation, chains and routing layers.
+
+.. list-table:: Placed results
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Level
+     - Cell area
+     - Utilization
+     - Worst setup slack
+     - Total negative slack
+   * - sfu_tile
+     - 3,911 um2
+     - 61%
+     - -0.9 ps
+     - -0.9 ps
+   * - sfu_top
+     - 63,509 um2
+     - 73%
+     - -2.5 ps
+     - -2.5 ps
+
+Both levels are within the 5% of the period (62 ps) that the first placement pass aims at. The top's figures use the
+tile's views from its placed database, and its utilization counts the tiles and SRAMs as macros.
