@@ -31,7 +31,6 @@ set axi_region_width 30.0
 
 # pins
 set core_pin_layer M7
-set west_pin_layers {M4 M6}
 set pin_length 0.4
 set tap_distance 25
 

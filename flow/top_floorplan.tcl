@@ -21,6 +21,14 @@ set spine_y1 [expr {$spine_y0 + $spine_height}]
 set spine_middle [expr {($spine_y0 + $spine_y1) / 2}]
 puts [format "floorplan: die %.3f x %.3f um, spine %.3f to %.3f um" $die_width $die_height $spine_y0 $spine_y1]
 
+# Stop if the tile's abstract no longer has the size that the outline was derived from.
+set tile_master [[ord::get_db] findMaster sfu_tile]
+set lef_width [ord::dbu_to_microns [$tile_master getWidth]]
+set lef_height [ord::dbu_to_microns [$tile_master getHeight]]
+if {abs($lef_width - $tile_width) > 0.001 || abs($lef_height - $tile_height) > 0.001} {
+  error "floorplan: the tile's abstract is $lef_width x $lef_height um, the settings $tile_width x $tile_height um"
+}
+
 # Place the tiles in two rows of four. The north row is mirrored about the x axis, so that every tile's pin edge
 # faces the spine.
 foreach row {north south} {
