@@ -14,7 +14,12 @@ Synthesis
 Both levels are mapped for the slow corner with LVT first, so that flip-flops and clock buffers come out LVT, RVT and
 SLVT next. The stock adder map is left out and adders go through ABC, and every module is kept, so that each cell
 carries its unit's name. ``DFFHQx4``, which has no scan twin, is kept out on make's command line. The top reads the
-tile as a black box.
+tile as a black box. With ``SYNTH_ARGS = -noabc`` the tile came out at 28,308 cells and -3.3 ps after placement,
+against 27,979 cells and -0.9 ps without it, so the flow keeps the default.
+
+Synthesis with LVT, RVT and SLVT leaves about half of the cells SLVT, far above the specification's 35% for each level.
+The floorplan stage therefore swaps every SLVT cell for its LVT twin, and timing repair brings SLVT back only where a
+path needs it.
 
 .. list-table:: Cells at the first synthesis by unit, tile (``make synth-tile``)
    :header-rows: 1
@@ -156,6 +161,10 @@ so every chain starts and ends on the west side. A synchronizer's second stage f
 chain ends on a first stage. Each tile has four chains of 468 or 469 flip-flops. The top has eight chains of 1,140 or
 1,141 core_clk flip-flops and one chain of the 137 cfg_clk flip-flops. Every clock gate is ICGx1 with its test enable on
 ``scan_en``.
+
+Both sign-off modes hold ``scan_en`` constant, so the flow sees no setup path on it, and repair builds its tree as a
+chain of buffers, 82 deep at the top (about 3.3 ns) and 30 in the tile. That fits the 10 ns shift period, and the clock
+tree stage is the place to rebuild it as a balanced tree.
 
 Placement
 ---------
