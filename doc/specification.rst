@@ -146,9 +146,10 @@ outside the root gate.
 Floorplan
 ---------
 
-The die is about 368 x 186 um, long side east-west. The tiles sit in two rows of four with channels of 8 um between
-them. The north row is mirrored (MX), so that every tile's pin edge faces the spine between the rows. Each tile is about
-84 x 54 um. The spine, about 70 um high, holds the top's logic and the four SRAMs upright at its centre: lanes 0 and 1
+The die is 428.5 x 214.4 um, long side east-west. The tiles sit in two rows of four with channels of 8.1 um between
+them. The north row is mirrored (MX), so that every tile's pin edge faces the spine between the rows. Each tile is
+99.0 x 68.0 um, sized from its first synthesis for 60% utilization (the plan's 84 x 54 um held 21,000 cells, and the tile
+has 28,000). The spine, 70.2 um high, holds the top's logic and the four SRAMs upright at its centre: lanes 0 and 1
 west of the centre (mirrored, pins east) and lanes 2 and 3 east of it (pins west). The request network, assignment,
 dispatch register, output buffers and core result queues sit between the SRAMs, and the AXI4-Lite slave at the west end
 of the spine.
@@ -166,7 +167,8 @@ Spine routing
    The SRAMs block M1 to M4 over their 42 um height, so the buses pass them on M2 and M4 in the rest of the spine and on
    M6 over them. About 960 wires cross westward past the SRAMs: the dispatch bus (568), the results of the west tiles
    (184), AXI4-Lite (105), the SRAM pins of lanes 0 and 1 (74) and scan (32). A 70 um spine supplies about 1,540 tracks on
-   M4 and M6 after the grid, about 63% use.
+   M4 and M6 after the grid, about 63% use. The global route of the placed top is counted in the implementation chapter:
+   1,562 nets against 4,163 tracks on M2, M4 and M6 (38%), with M6 the fullest at 68%.
 
 Budgets
 -------
@@ -179,8 +181,8 @@ Budgets
      - Tile
      - Top
    * - Cells (planned)
-     - 21,000
-     - 15,000 (the plan's unit estimates add up to 17,000)
+     - 21,000 (27,979 at the first synthesis)
+     - 15,000 (31,194 at the first synthesis)
    * - Flip-flops (planned)
      - about 2,000
      - about 8,000
