@@ -15,7 +15,7 @@ include tb/bench.mk
 include flow/flow.mk
 include scripts/scripts.mk
 
-# the checks that run on every landing
+# the checks that run on every landing, in about 20 minutes on 8 threads
 ci: ci-model ci-function ci-flow ci-early
 
 # model accuracy, bench cases up to date, tile unit bench
