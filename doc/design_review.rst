@@ -44,8 +44,9 @@ plusargs (``test=NAME``) and run in every ``signoff run --only bench``.
        sees an edge. The tile is never selected and two-pass throughput falls to 3.5 a cycle.
      - high
      - Every clock gate's enable includes the reset.
-     - Four-state reset simulation in Icarus with gated control flip-flops started at 0 and at X (added with the
-       routed netlists); gate-level bench runs from random and all-ones starts (``signoff`` gatesim).
+     - ``make reset-sim``: four-state reset simulation in Icarus of the tile and the top, on the RTL and the placed
+       netlists, with every flip-flop started at X and at 0. It fails on a copy whose root gate leaves out the reset.
+       Gate-level bench runs from random and all-ones starts follow with the routed netlists.
    * - R5
      - Two cores keep the pool full with divides, so two tiles are free each cycle. A third core's square root lands
        on lane 2, and a fixed lane order gives both free tiles to lanes 0 and 1 every cycle, so lane 2 waits as long as
@@ -66,7 +67,8 @@ plusargs (``test=NAME``) and run in every ``signoff run --only bench``.
        tracks.
      - high
      - The spine is about 70 um high, which gives about 1,540 tracks at 63% use.
-     - Global route of the top with no overflow; the floorplan check of the spine height.
+     - Global route of the placed top with no overflow: 1,562 nets against 4,163 tracks at the cut west of lane 0's
+       SRAM (``flow/spine_route.tcl``); ``make check-floorplan``.
    * - R8
      - In sustained traffic core 0 drops ``res_ready``. Its results reach the heads of shared result buffers and block
        the other cores' results behind them, and about 16 cycles later the stall freezes all eight cores.
@@ -100,13 +102,14 @@ plusargs (``test=NAME``) and run in every ``signoff run --only bench``.
        cells would have to average 0.091 um2, while comparable ASAP7 blocks need about 0.12.
      - medium
      - The tile is about 84 x 54 um and the die about 368 x 186 um, corrected from the first synthesis.
-     - Tile utilization measured by the floorplan check after placement.
+     - ``make check-floorplan``: the tile, resized to 99.036 x 68.04 um from its first synthesis, is at 61% after
+       placement.
    * - R13
      - Tile at 36% SLVT and top at 10% give 33.9% over the whole design, which passes a whole-design limit while the
        tile fails its own.
      - medium
      - At most 35% SLVT for each level.
-     - The SLVT share script on each level.
+     - ``make slvt-share`` on each level's netlist against 35% (0.014% on both placed levels).
    * - S1
      - Lane 0 runs at full rate and the stall sets at edge n+1. In cycle n+1 the dispatch register holds A, the lane
        register holds B with its word on the SRAM output, and ``lane_free`` is still high, so the network grants C. With
@@ -137,4 +140,5 @@ plusargs (``test=NAME``) and run in every ``signoff run --only bench``.
      - medium
      - The cfg_clk flip-flops have their own chain, whose ports ``scan_cfg_in`` and ``scan_cfg_out`` are timed and
        driven on cfg_clk.
-     - Scan shift simulation through every chain at the shift periods of each clock (added with the routed netlists).
+     - ``make scan-sim``: shift through every chain of the placed netlists at 10 ns on core_clk and 20 ns on cfg_clk,
+       the cfg_clk chain (137 flip-flops) included; it fails on a netlist with a broken chain.

@@ -120,8 +120,33 @@ change nothing that can be seen at the ports:
 The survivor in ``sfu_tile_unpack.sv:71`` (a bit of the exponent compare that detects tiny exp2 arguments) is caught
 by ``test=sweep``.
 
+Own checks
+----------
+
+These cover what the sign-off command does not measure. Each prints its progress, ends with PASS or FAIL, and fails when
+it cannot run. ``make project-checks`` runs all three on the placed netlists.
+
+``make reset-sim``
+   Four-state reset simulation in Icarus of the tile alone and of the top with its eight tiles, on the RTL and on the
+   netlists with the kit's cell models. Each runs once with every flip-flop at X and once with every flip-flop at 0,
+   holds reset with the clocks running, and then checks in every cycle that no control output (``req_ready``,
+   ``res_valid``, the AXI4-Lite ready and valid outputs, each tile's ``slot_free`` and ``res_valid``) is X or Z. A short
+   probe follows: one operation through the tile, one request per core through the top, and register accesses. It
+   failed, as it should, on a copy of the RTL and of the tile netlist whose root clock gate leaves out the reset. All
+   eight runs passed on the placed netlists in 172 s.
+
+``make scan-sim``
+   Shift through every chain of the tile's netlist and of the top's (tiles as black boxes) at 10 ns on core_clk and
+   20 ns on cfg_clk, with a pseudo-random pattern of the chain's length plus 64 bits. The chain lengths are learnt from
+   a flush and must add up to the number of scan flip-flops: four tile chains of 468 or 469, eight top chains of 1,140 or
+   1,141 and the cfg_clk chain of 137. It failed on a netlist copy with one SI reconnected. It took 421 s.
+
+``make slvt-share``
+   The share of SLVT cells among each level's own standard cells, taps, fill and decap left out, against 35%. Both placed
+   levels have 0.014%. It failed with a limit of 0.01%.
+
 Not yet run
 -----------
 
-Gate-level simulation of the synthesized and final netlists, coverage in CI, the four-state reset simulation in Icarus
-and the scan shift simulation through every chain need the routed netlists and are not run yet.
+Gate-level simulation of the synthesized and final netlists, coverage in CI, and the own checks on the final netlists
+need the routed levels and are not run yet.
