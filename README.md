@@ -15,7 +15,29 @@ flow in `doc/implementation.rst`, the checks in `doc/verification.rst` and the d
 
 ## Status
 
-STATUS_TABLE
+The figures come from commit 3fba909, as recorded in [runs/](runs/index.rst) and `doc/verification.rst`:
+the bench figures from `signoff run signoff/sfu_top.toml --only lock,design,bench`, the placed figures from
+`make flow`, the own checks from `make project-checks` on the placed netlists. The design is **not signed off**: both
+levels end at detailed placement, with no clock tree, routing or GDS yet, and every open item stands in
+`signoff/pending`.
+
+| Target (specification) | Measured | State |
+| --- | --- | --- |
+| Two-pass throughput, 4 results a cycle | 4.00 (`test=workload`) | met |
+| Reciprocal latency at most 18 cycles | 17 (`test=latency`) | met |
+| Divide latency at most 24 cycles | 23 (`test=latency`) | met |
+| Divide and square root correctly rounded | 0 misrounded of 36.1M inputs (`make model-check`) | met |
+| Reciprocal, rsqrt, exp2, log2 within 1 ulp | 0.500, 0.580, 0.622, 0.926 ulp worst (`make model-check`) | met |
+| Every result bit-exact to the model | 12 bench runs and 4 tile-test tables pass | met |
+| core_clk 800 MHz at SS, 0.63 V, 100 C | tile -0.9 ps, top -2.5 ps at detailed placement, ideal clocks | open: no clock tree or parasitics yet |
+| Skew within core_clk at most 100 ps | not measured | open: no clock tree yet |
+| Tile utilization 60% | 61% of a 99.036 x 68.04 um tile | met at placement |
+| Channels between tiles at most 12 um | 8.1 um | met |
+| SLVT at most 35% of each level's cells | tile 0.014%, top 0.014% (`make slvt-share`, placed netlists) | met at placement |
+| Static IR drop 1% tile, 2% top | not measured | open: no routed grid analysis yet |
+| Idle power at most 15% of full load | not measured | open: needs final netlists with parasitics |
+| About 183,000 placed cells | 255,026 cells at synthesis (tile 27,979, top 31,194) | missed: 39% over, see `doc/implementation.rst` |
+| DRC, LVS, antennas | not run | open: no GDS yet |
 
 ## Using the repository
 
