@@ -24,7 +24,7 @@ ci-model:
 	$(MAKE) --no-print-directory bench-cases-check
 	$(MAKE) --no-print-directory tile-test
 
-# sign-off's source checks of both levels: lock, design description, bench and mutants
+# sign-off's source checks of both levels: lock, design description, bench, coverage and mutants
 ci-function:
-	signoff run signoff/sfu_tile.toml --only lock,design,bench,mutants -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/ci_tile_function
-	signoff run signoff/sfu_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/ci_top_function
+	signoff run signoff/sfu_tile.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/ci_tile_function
+	signoff run signoff/sfu_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/ci_top_function

@@ -47,7 +47,7 @@ sign-off and is not part of this repository.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command: model accuracy, bench cases, tile unit bench, sign-off's source checks of both levels (lock, design, bench, mutants), the tile through global placement with the floorplan and scan check, and `signoff run --early` on both levels |
+| `make ci` | The test command: model accuracy, bench cases, tile unit bench, sign-off's source checks of both levels (lock, design, bench, coverage, mutants), the tile through global placement with the floorplan and scan check, and `signoff run --early` on both levels |
 | `make bench` | The top-level testbench's twelve runs in Verilator |
 | `make tile-test` | The tile unit bench on four tables |
 | `make model-check` | The reference model against double precision and exact arithmetic |
