@@ -88,8 +88,9 @@ together take about 2 seconds in Verilator.
 Sign-off checks of the sources
 ------------------------------
 
-CI runs ``signoff run`` with ``--only lock,design,bench,coverage,mutants`` on both levels. The tile's RTL is covered
-to 100% of its 378 lines and 160 branches by the top-level bench. The tile is tested where it stands, by
+CI runs ``signoff run`` with ``--only lock,design,bench,coverage,mutants`` on both levels. The top-level bench covers
+100% of the RTL's lines and branches: 749 lines and 283 branches over both levels (a module's instances count once),
+378 and 160 of them in the tile. The tile is tested where it stands, by
 the top-level bench, with ``dut.u_tile0`` as its instance. The bench is built with ``--assert``, so the RTL's own
 assertions (free ring slot at every dispatch, no two operations in one slot, no output-buffer overflow, no spare-entry
 overflow in a lane, no grant into a lane that is not free) are checked in every run. With ``lane_free`` held high in a
