@@ -46,6 +46,9 @@ count are left empty until the level is routed.
      -
      - 63,509
 
+Runs without layout figures: :doc:`records/tile_gatesim_first` (the tile's first gate-level bench, failed on RTL
+assertions judged before reset).
+
 The pictures ``sfu_tile_place.png`` and ``sfu_top_place.png`` show the placed levels of the last two runs: the top with
 its eight tile outlines, the four SRAMs at the spine's centre and the AXI4-Lite slave at the west end, the tile with its
 units in colour.
