@@ -38,6 +38,7 @@ levels end at detailed placement, with no clock tree, routing or GDS yet, and ev
 | Idle power at most 15% of full load | not measured | open: needs final netlists with parasitics |
 | About 183,000 placed cells | 255,026 cells at synthesis (tile 27,979, top 31,194) | missed: 39% over, see `doc/implementation.rst` |
 | DRC, LVS, antennas | not run | open: no GDS yet |
+| Bench on netlists from random starts (sign-off gatesim) | fails on the synthesized tile: RTL assertions judged before reset | open, see `runs/records/tile_gatesim_first.rst` |
 
 ## Using the repository
 
