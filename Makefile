@@ -13,6 +13,7 @@ test: ci
 include model/model.mk
 include tb/bench.mk
 include flow/flow.mk
+include flow/backend.mk
 include scripts/scripts.mk
 
 # the checks that run on every landing, in about 20 minutes on 8 threads

@@ -49,6 +49,9 @@ count are left empty until the level is routed.
 Runs without layout figures: :doc:`records/tile_gatesim_first` (the tile's first gate-level bench, failed on RTL
 assertions judged before reset).
 
+The first back-end pass of the tile, :doc:`records/tile_backend_first`, reached global routing at +10.2 ps of setup
+and +7.4 ps of hold slack with no overflow; its detailed routing converged but was lost at filler placement.
+
 The pictures ``sfu_tile_place.png`` and ``sfu_top_place.png`` show the placed levels of the last two runs: the top with
 its eight tile outlines, the four SRAMs at the spine's centre and the AXI4-Lite slave at the west end, the tile with its
 units in colour.

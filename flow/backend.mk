@@ -1,0 +1,45 @@
+# tile back end: clock tree, routing, final database, GDS and sign-off
+
+# Every back-end stage runs OpenROAD on six threads, so that repeated runs give the same database.
+BACKEND_THREADS := 6
+TILE_WORK := $(FLOW_WORK)/sfu_tile
+ASAP7 := $(FLOW_HOME)/platforms/asap7
+
+.PHONY: cts-tile grt-tile route-tile final-tile gds-tile backend-tile signoff-tile
+
+cts-tile: $(TILE_WORK)/6_1_cts.odb
+grt-tile: $(TILE_WORK)/6_2_grt.odb
+route-tile: $(TILE_WORK)/6_3_route.odb
+final-tile: $(TILE_WORK)/6_final.odb
+gds-tile: $(TILE_WORK)/6_final.gds
+backend-tile: gds-tile
+
+# OpenROAD stages
+$(eval $(call stage,sfu_tile,6_1_cts,flow/tile_cts.tcl,$(TILE_WORK)/5_place.odb flow/corners.tcl constraints/sfu_tile.sdc))
+$(eval $(call stage,sfu_tile,6_2_grt,flow/tile_global_route.tcl,$(TILE_WORK)/6_1_cts.odb flow/corners.tcl constraints/sfu_tile.sdc))
+$(eval $(call stage,sfu_tile,6_3_route,flow/tile_detail_route.tcl,$(TILE_WORK)/6_2_grt.odb))
+$(eval $(call stage,sfu_tile,6_final,flow/tile_finish.tcl,$(TILE_WORK)/6_3_route.odb flow/corners.tcl constraints/sfu_tile.sdc))
+
+$(foreach stage,6_1_cts 6_2_grt 6_3_route 6_final,$(eval $(TILE_WORK)/$(stage).odb: FLOW_THREADS := $(BACKEND_THREADS)))
+
+$(TILE_WORK)/6_final.def $(TILE_WORK)/6_final.v: $(TILE_WORK)/6_final.odb
+
+# KLayout technology with the kit's LEFs, whose paths count from the DEF's folder
+TILE_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+TILE_CELL_GDS := $(foreach vt,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(TILE_WORK)/klayout.lyt: $(ASAP7)/KLayout/asap7.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ --lef-files $(TILE_LEFS) \
+	  --reference-dir $(TILE_WORK)
+
+# Stream the DEF with the platform's layer map and merge the cells' layouts, keeping them as instances.
+$(TILE_WORK)/6_final.gds: $(TILE_WORK)/6_final.def $(TILE_WORK)/klayout.lyt
+	@echo "flow: sfu_tile 6_final.gds"
+	klayout -zz -rd design_name=sfu_tile -rd in_def=$(TILE_WORK)/6_final.def -rd in_files="$(TILE_CELL_GDS)" \
+	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(TILE_WORK)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(TILE_WORK)/logs/6_gds.log 2>&1 || (tail -20 $(TILE_WORK)/logs/6_gds.log; false)
+	@grep -E "ERROR|All LEF cells" $(TILE_WORK)/logs/6_gds.log
+
+# whole sign-off run of the tile
+signoff-tile: $(TILE_WORK)/6_final.gds
+	$(SIGNOFF) run signoff/sfu_tile.toml -j $(BACKEND_THREADS) --out $(FLOW_WORK)/signoff/sfu_tile
