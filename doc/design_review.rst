@@ -101,7 +101,8 @@ plusargs (``test=NAME``) and run in every ``signoff run --only bench``.
      - A 76 x 54 um tile at 60% holds 2,462 um2 of cells, 0.117 um2 a cell. After 2,000 scan flip-flops the other
        cells would have to average 0.091 um2, while comparable ASAP7 blocks need about 0.12.
      - medium
-     - The tile is about 84 x 54 um and the die about 368 x 186 um, corrected from the first synthesis.
+     - The tile is sized from its first synthesis for 60% utilization, 99.036 x 68.04 um, and the die follows at
+       428.5 x 214.4 um.
      - ``make check-floorplan``: the tile, resized to 99.036 x 68.04 um from its first synthesis, is at 61% after
        placement.
    * - R13
