@@ -276,8 +276,15 @@ module sfu_tile
 
   assign scan_out = '0;
 
+`ifndef SYNTHESIS
+  // Hold the checks off until the reset has arrived. Gate-level runs start every flip-flop at a random value, and the
+  // reset input is itself a register output.
+  logic checks_on = 1'b0;
+  always_ff @(posedge core_clk) if (reset) checks_on <= 1'b1;
+
   // The top dispatches only on slot_free; without a stall in between it used the value of the cycle before.
-  dispatch_on_free_slot: assert property (@(posedge core_clk) disable iff (reset)
+  dispatch_on_free_slot: assert property (@(posedge core_clk) disable iff (reset || !checks_on)
     !(disp_sel[2] && !stall_q && $past(!stall_q) && !$past(reset)) || $past(slot_free));
+`endif
 
 endmodule

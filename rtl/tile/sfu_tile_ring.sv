@@ -285,7 +285,15 @@ module sfu_tile_ring
   assign leave_second = slot_second[r3_slot];
   assign leave_result = slot_result[r3_slot];
 
+`ifndef SYNTHESIS
+  // Hold the checks off until the reset has arrived. Gate-level runs start every flip-flop at a random value, and the
+  // reset input is itself a register output.
+  logic checks_on = 1'b0;
+  always_ff @(posedge control_clk) if (reset) checks_on <= 1'b1;
+
   // An op reaching the ring must find its slot empty or leaving, which is what slot_free promised.
-  ring_entry_free: assert property (@(posedge control_clk) disable iff (reset) !(p3_valid && recirculate));
+  ring_entry_free: assert property (@(posedge control_clk) disable iff (reset || !checks_on)
+    !(p3_valid && recirculate));
+`endif
 
 endmodule

@@ -138,8 +138,17 @@ module sfu_lane
       lane_free <= ~|spare_next_valid;
   end
 
+`ifndef SYNTHESIS
+  // Hold the checks off until the reset has arrived. Gate-level runs start every flip-flop at a random value, and the
+  // reset input is itself a register output.
+  logic checks_on = 1'b0;
+  always_ff @(posedge clk) if (reset) checks_on <= 1'b1;
+
   // Every granted operation must find a place, and grants follow lane_free.
-  spare_no_overflow: assert property (@(posedge clk) disable iff (reset) !(spare_push && (&spare_valid) && !spare_pop));
-  grant_when_free: assert property (@(posedge clk) disable iff (reset) !(grant && !lane_free));
+  spare_no_overflow: assert property (@(posedge clk) disable iff (reset || !checks_on)
+    !(spare_push && (&spare_valid) && !spare_pop));
+  grant_when_free: assert property (@(posedge clk) disable iff (reset || !checks_on)
+    !(grant && !lane_free));
+`endif
 
 endmodule

@@ -65,7 +65,15 @@ module sfu_output_buffer
 
   assign nearly_full = count >= 3'd3;
 
+`ifndef SYNTHESIS
+  // Hold the checks off until the reset has arrived. Gate-level runs start every flip-flop at a random value, and the
+  // reset input is itself a register output.
+  logic checks_on = 1'b0;
+  always_ff @(posedge clk) if (reset) checks_on <= 1'b1;
+
   // The stall must keep the buffer from overflowing.
-  buffer_no_overflow: assert property (@(posedge clk) disable iff (reset) !(write && !read && count == 3'(DEPTH)));
+  buffer_no_overflow: assert property (@(posedge clk) disable iff (reset || !checks_on)
+    !(write && !read && count == 3'(DEPTH)));
+`endif
 
 endmodule
