@@ -1,7 +1,8 @@
 # Huaraz-SFU top constraints
 
 # Select the mode. Sign-off sets SIGNOFF_MODE (func, shift). The flow sets SFU_SDC_MODE to flow, which times the
-# functional clocks with scan_en left free so that shift paths get hold repair.
+# functional clocks with scan_en left free so that shift paths get hold repair, or to views, which writes the
+# hand-off timing model without port drivers, derates or uncertainty.
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set sfu_mode $::env(SIGNOFF_MODE)
 } elseif {[info exists ::env(SFU_SDC_MODE)]} {
@@ -9,39 +10,48 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 } else {
   set sfu_mode func
 }
-if {$sfu_mode ni {func shift flow}} {
+if {$sfu_mode ni {func shift flow views}} {
   error "sfu_top.sdc: unknown mode $sfu_mode"
 }
+set sfu_views [expr {$sfu_mode eq "views"}]
 
 # core clock
 set core_period [expr {$sfu_mode eq "shift" ? 10000 : 1250}]
 create_clock -name core_clk -period $core_period [get_ports core_clk]
-set_clock_uncertainty -setup 40 [get_clocks core_clk]
-set_clock_uncertainty -hold 10 [get_clocks core_clk]
+if {!$sfu_views} {
+  set_clock_uncertainty -setup 40 [get_clocks core_clk]
+  set_clock_uncertainty -hold 10 [get_clocks core_clk]
+}
 
 # Define cfg_clk on its port as core_clk divided by two. The divider sits outside the block with its rising edges
 # aligned to core_clk, so paths between the two clocks are timed as ordinary synchronous paths.
 create_generated_clock -name cfg_clk -source [get_ports core_clk] -divide_by 2 [get_ports cfg_clk]
-set_clock_uncertainty -setup 40 [get_clocks cfg_clk]
-set_clock_uncertainty -hold 10 [get_clocks cfg_clk]
+if {!$sfu_views} {
+  set_clock_uncertainty -setup 40 [get_clocks cfg_clk]
+  set_clock_uncertainty -hold 10 [get_clocks cfg_clk]
+}
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
 # on-chip variation
-set_timing_derate -early -cell_delay 0.95
-set_timing_derate -late -cell_delay 1.05
-set_timing_derate -early -net_delay 0.95
-set_timing_derate -late -net_delay 1.05
+if {!$sfu_views} {
+  set_timing_derate -early -cell_delay 0.95
+  set_timing_derate -late -cell_delay 1.05
+  set_timing_derate -early -net_delay 0.95
+  set_timing_derate -late -net_delay 1.05
+}
 
 # Derate the coefficient SRAMs by 10%, because their Liberty has only a typical view.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 
 # port drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
-set_load 10 [all_outputs]
+if {!$sfu_views} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+  set_load 10 [all_outputs]
+}
 
 # Hold scan_en low in functional mode and high in shift mode. The flow leaves it free.
 if {$sfu_mode eq "func"} {
@@ -88,7 +98,7 @@ set_false_path -hold -from [get_ports cfg_rst_n]
 
 # Clock the reset pins in the flow alone, whose check of unconstrained endpoints does not count the bound above.
 # Sign-off reads them as asynchronous inputs.
-if {$sfu_mode eq "flow"} {
+if {$sfu_mode in {flow views}} {
   set_input_delay {*}$core 0 [get_ports core_rst_n]
   set_input_delay {*}$cfg 0 [get_ports cfg_rst_n]
 }

@@ -13,4 +13,5 @@ hardened tiles under a top level with four coefficient SRAMs.
    constraints
    implementation
    verification
+   integration
    design_review

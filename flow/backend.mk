@@ -22,7 +22,7 @@ $(eval $(call stage,sfu_tile,6_final,flow/tile_finish.tcl,$(TILE_WORK)/6_3_route
 
 $(foreach stage,6_1_cts 6_2_grt 6_3_route 6_final,$(eval $(TILE_WORK)/$(stage).odb: FLOW_THREADS := $(BACKEND_THREADS)))
 
-$(TILE_WORK)/6_final.def $(TILE_WORK)/6_final.v: $(TILE_WORK)/6_final.odb
+$(TILE_WORK)/6_final.def $(TILE_WORK)/6_final.v $(TILE_WORK)/6_final.spef: $(TILE_WORK)/6_final.odb
 
 # KLayout technology with the kit's LEFs, whose paths count from the DEF's folder
 TILE_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
@@ -43,3 +43,32 @@ $(TILE_WORK)/6_final.gds: $(TILE_WORK)/6_final.def $(TILE_WORK)/klayout.lyt
 # whole sign-off run of the tile
 signoff-tile: $(TILE_WORK)/6_final.gds
 	$(SIGNOFF) run signoff/sfu_tile.toml -j $(BACKEND_THREADS) --out $(FLOW_WORK)/signoff/sfu_tile
+
+# top views for chip integration, one session a corner
+TOP_WORK := $(FLOW_WORK)/sfu_top
+TOP_VIEWS := $(TOP_WORK)/sfu_top.lef $(foreach corner,slow typical fast,$(TOP_WORK)/sfu_top_$(corner).lib)
+
+$(TOP_WORK)/views.key: FORCE flow/views.tcl flow/common.tcl flow/sfu_top.tcl constraints/sfu_top.sdc \
+  $(TOP_WORK)/6_final.odb $(TOP_WORK)/6_final.spef $(TILE_VIEWS)
+	$(write_key)
+$(TOP_WORK)/views.done: $(TOP_WORK)/views.key
+	$(call openroad,sfu_top,6_views_slow,flow/views.tcl,slow)
+	$(call openroad,sfu_top,6_views_typical,flow/views.tcl,typical)
+	$(call openroad,sfu_top,6_views_fast,flow/views.tcl,fast)
+	@touch $@
+$(TOP_VIEWS): $(TOP_WORK)/views.done
+
+# hand-off views of the pool: GDS, LEF, Liberty, netlists, parasitics and constraints
+HANDOFF := $(FLOW_WORK)/handoff
+.PHONY: handoff
+handoff: $(TOP_WORK)/6_final.gds $(TOP_VIEWS) $(TOP_WORK)/6_final.v $(TOP_WORK)/6_final.spef \
+  $(TILE_WORK)/6_final.v $(TILE_WORK)/6_final.spef
+	@mkdir -p $(HANDOFF)
+	cp $(TOP_WORK)/6_final.gds $(HANDOFF)/sfu_top.gds
+	cp $(TOP_VIEWS) $(HANDOFF)/
+	cp $(TOP_WORK)/6_final.v $(HANDOFF)/sfu_top.v
+	cp $(TOP_WORK)/6_final.spef $(HANDOFF)/sfu_top.spef
+	cp $(TILE_WORK)/6_final.v $(HANDOFF)/sfu_tile.v
+	cp $(TILE_WORK)/6_final.spef $(HANDOFF)/sfu_tile.spef
+	cp constraints/sfu_top.sdc $(HANDOFF)/sfu_top.sdc
+	@ls -l $(HANDOFF)

@@ -93,13 +93,13 @@ $(eval $(call stage,sfu_top,4_gpl,flow/global_place.tcl,$(FLOW_WORK)/sfu_top/3_p
 $(eval $(call stage,sfu_top,5_place,flow/place.tcl,$(FLOW_WORK)/sfu_top/4_gpl.odb constraints/sfu_top.sdc $(TILE_VIEWS)))
 
 # tile views for the top, one session a corner
-$(FLOW_WORK)/sfu_tile/views.key: FORCE flow/tile_views.tcl flow/common.tcl flow/sfu_tile.tcl constraints/sfu_tile.sdc \
-  $(FLOW_WORK)/sfu_tile/5_place.odb
+$(FLOW_WORK)/sfu_tile/views.key: FORCE flow/views.tcl flow/common.tcl flow/sfu_tile.tcl constraints/sfu_tile.sdc \
+  $(FLOW_WORK)/sfu_tile/6_final.odb $(FLOW_WORK)/sfu_tile/6_final.spef
 	$(write_key)
 $(FLOW_WORK)/sfu_tile/views.done: $(FLOW_WORK)/sfu_tile/views.key
-	$(call openroad,sfu_tile,6_views_slow,flow/tile_views.tcl,slow)
-	$(call openroad,sfu_tile,6_views_typical,flow/tile_views.tcl,typical)
-	$(call openroad,sfu_tile,6_views_fast,flow/tile_views.tcl,fast)
+	$(call openroad,sfu_tile,6_views_slow,flow/views.tcl,slow)
+	$(call openroad,sfu_tile,6_views_typical,flow/views.tcl,typical)
+	$(call openroad,sfu_tile,6_views_fast,flow/views.tcl,fast)
 	@touch $@
 $(TILE_VIEWS): $(FLOW_WORK)/sfu_tile/views.done
 

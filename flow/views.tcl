@@ -1,17 +1,17 @@
-# Tile abstract and timing views
+# Abstract and timing views
 
 # Write one corner a session. With several corners loaded, every view gets the slow clock-to-output, which hides
 # hold misses at the top.
 source flow/common.tcl
 
 set corner $::env(SFU_CORNER)
-read_db $work/5_place.odb
+read_db $work/6_final.odb
 read_kit_libs $corner
 
 # The views mode leaves out port drivers, derates and uncertainty, which the top applies again.
+set ::clock_tree_built 1
 read_constraints views
-set_flow_rc
-estimate_parasitics -placement
+read_spef $work/6_final.spef
 
 # The timing model would count the clock's source latency into its arcs, so clear it.
 set_clock_latency -source 0 [all_clocks]
