@@ -72,3 +72,10 @@ handoff: $(TOP_WORK)/6_final.gds $(TOP_VIEWS) $(TOP_WORK)/6_final.v $(TOP_WORK)/
 	cp $(TILE_WORK)/6_final.spef $(HANDOFF)/sfu_tile.spef
 	cp constraints/sfu_top.sdc $(HANDOFF)/sfu_top.sdc
 	@ls -l $(HANDOFF)
+
+# routed layout pictures, wires of each level's own cell on M2 to M9
+.PHONY: route-images
+route-images: $(TILE_WORK)/sfu_tile_route.png $(FLOW_WORK)/sfu_top/sfu_top_route.png
+$(foreach level,sfu_tile sfu_top,$(eval $(FLOW_WORK)/$(level)/$(level)_route.png: $(FLOW_WORK)/$(level)/6_final.gds flow/route_image.py))
+$(FLOW_WORK)/%_route.png:
+	klayout -b -r flow/route_image.py -rd gds=$< -rd image=$@
