@@ -197,3 +197,11 @@ Tile port budgets are a share of the 1.25 ns period, measured from the mean cloc
 at 750 ps, which leaves 500 ps to the input register through the lane select. ``slot_free`` leaves its register by
 350 ps, which leaves 900 ps for the top's assignment. The stall input arrives at 700 ps, straight into its register, and
 results leave by 500 ps.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 7a5cdac, whose last change holds the RTL assertions off until their unit has seen the
+reset, so that gate-level runs from random starts judge them only after reset. Both levels' synthesized netlists were
+the same before and after it. From the freeze on, an RTL change needs a reason from a report, a review finding or a
+failing test, and the bench's coverage is checked in CI.
