@@ -122,6 +122,56 @@ change nothing that can be seen at the ports:
 The survivor in ``sfu_tile_unpack.sv:71`` (a bit of the exponent compare that detects tiny exp2 arguments) is caught
 by ``test=sweep``.
 
+The mutant check on the tile uses the same twelve runs, with the tile at ``dut.u_tile0``. It caught 26 of the 30
+mutants drawn over all modules and 16 of the 20 in control logic. Each of the eight survivors was also applied by hand
+to a copy of the RTL, and every copy passed all twelve runs. Two of them change results, and ``test=sweep`` now
+catches them. The other six change nothing that can be seen at the ports:
+
+.. list-table:: Tile mutant survivors
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Survivor
+     - Outcome
+   * - ``sfu_tile_seed.sv:294``, bit 7 of the seed's carry-save sum row stuck at 1
+     - Caught by ``test=sweep``. The seed rises by one unit only when the seed sum has bits 28 to 7 all ones (about
+       once in four million random operations) and the sum row has bit 7 clear, and a result moves only when it is
+       then close to a rounding boundary. The sweep now loads four exp2 words, each with its generated c0, whose seed
+       sum is in that state at one remainder. Twelve arguments at those remainders round differently with the raised
+       seed.
+   * - ``sfu_tile_unpack.sv:92``, bit 2 of the leading-zero count after bit 11 of the distance stuck at 1
+     - Caught by ``test=sweep``. For log2 near 1 the count gains 4 when the highest set bit of the distance between
+       m' and 1 is bit 4, 5, 6 or 7. The sweep now runs log2 arguments on both sides of 1 at every leading-zero
+       count from 1 to 23.
+   * - ``sfu_tile_range.sv:285``, log2's add-or-subtract choice given to every function
+     - No port shows it. Only the log2 pass mode reads the choice. Log2 computes the same value, and the reserved
+       functions, which share the mode, have their result and flags replaced by the canonical NaN and invalid.
+   * - ``sfu_tile_unpack.sv:104``, rsqrt takes the default remainder ``a[16:0]``
+     - No port shows it. The remainder feeds only the full seed polynomial, and for the rsqrt table the third seed
+       stage selects the short seed, which is formed from c0, c1 and ``a[17:5]``.
+   * - ``sfu_tile_seed.sv:279``, third seed register loading on every unstalled cycle
+     - Power only. The extra loads come when ``p2_valid`` is low, so ``p3_valid`` is low in the next cycle. Every
+       reader of the register (slot entry, the first ring stage, the free-slot rule) is qualified by ``p3_valid`` or
+       by a later valid bit, and the stall still holds the register.
+   * - ``sfu_tile.sv:118``, the root clock gate's enable stuck at 1, twice (``p3_valid`` in it, and the OR of the
+       valid bits)
+     - Power only. The control clock keeps running while the tile is idle. The valid bits reload 0, ``slot_free``
+       reloads the 1 that it holds when the clock stops, and the pass bits take values that are read only with a
+       valid bit. The three ring slot numbers keep rotating, which only renames the slots, because an operation
+       enters the slot that the third ring stage names and is read through the same names until it leaves. Every
+       data register has its own gate.
+   * - ``sfu_tile_ring.sv:176``, slot 1's first operand loading whenever its gate opens
+     - No port shows it. The extra loads come during reset and on the edge where a divide or square root in the slot
+       keeps its truncated result for the fourth pass. That pass has taken the first operand into the second ring
+       stage on the same edge, the rounding stage does not read it, and the next operation to enter overwrites it.
+       This is the case of the top-level survivor in slot 0's subtract register.
+
+With the new cases, the mutated tile from the check's own run fails ``test=sweep`` with either of the first two mutants
+and passes every run with none, and the hand-made copies behave the same. The other six still pass all twelve runs.
+The sweep run grew from 9,278 to 9,510 cycles, and the twelve runs together from 75,232 to 75,464 cycles (94.3 us
+simulated). If you regenerate the coefficient table, ``tests/gen_cases.py`` stops when the four exp2 words no longer
+keep the generated c0 or no longer move their results, and you must search them again.
+
 Own checks
 ----------
 

@@ -1291,13 +1291,16 @@ module sfu_top_tb;
     progress("sweep: divides and square roots in every ring slot beside log2 operations");
     set_traffic(0, 0);
     run_section(1);
-    progress("sweep: exp2 seeds of segments 0 and 63 moved to a rounding tie");
+    progress("sweep: exp2 words with a seed at a rounding tie or a seed sum just below a carry");
     load_final_table("sweep");
     progress("sweep: exp2 arguments near 2^-32, spread over the tiles");
     set_traffic(70, 0);
     @(posedge core_clk);
     gap_max = 8;
     run_section(2);
+    progress("sweep: log2 arguments near 1 at every leading-zero count, exp2 arguments on the carry words");
+    set_traffic(20, 0);
+    run_section(3);
   endtask
 
   task automatic run_table();

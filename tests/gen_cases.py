@@ -3,6 +3,7 @@
 
 import argparse
 import importlib.util
+import math
 import os
 import random
 import struct
@@ -440,6 +441,75 @@ def tie_cases(cases, rng, section):
         cases.add(section, rng.randrange(CORES), EXP2, float_bits(value), rng.getrandbits(32))
 
 
+def near_one_cases(cases, rng, section):
+    # log2 arguments on both sides of 1 with every leading-zero count of |m' - 1|, which sets the shift and
+    # the exponent of the result near 1
+    for zeros in range(1, 24):
+        top = 23 - zeros
+        for _ in range(3):
+            distance = (1 << top) | rng.getrandbits(top)
+            cases.add(section, rng.randrange(CORES), LOG2, make_bits(0, 127, distance >> 1), rng.getrandbits(32))
+            if distance <= 1 << 22:
+                cases.add(section, rng.randrange(CORES), LOG2, make_bits(0, 126, (1 << 23) - distance),
+                          rng.getrandbits(32))
+
+
+# exp2 words, by segment, whose seed sum at one remainder d has bits 28 to 7 all ones while the sum row of its
+# carry-save form has bit 7 clear, so that one more unit there carries into the seed's last bit, and arguments
+# at that d whose result moves when the seed rises by one unit. The words keep the generated c0 and move c1
+# and c2; a search with the model and a copy of the seed unit's adder tree found them.
+CARRY_WORDS = {
+    5: (0x0E3EC342EC8B7042, 0x01AAF, (0xBFF5E551, 0xBF6BCAA2, 0x3DA1AAF0, 0x3F8A1AAF)),
+    21: (0x4160A2437AABB342, 0x0A76F, (0xBF2AB121, 0x3EAA9DBE)),
+    37: (0x7E2F339423FFD6EF, 0x03153, (0xBFB5CEAD, 0xBED73AB4, 0x3F1462A6, 0x3FCA3153)),
+    50: (0xB7F76F5CC1EDFAAF, 0x024F3, (0xBF9BDB0D, 0xBE5ED868, 0x3F4849E6, 0x3FE424F3)),
+}
+
+
+def carry_words(base):
+    table = list(base)
+    for segment, (word, _, _) in CARRY_WORDS.items():
+        table[2 * 64 + segment] = word
+    return table
+
+
+def exp2_remainder(bits):
+    # bits 25 to 9 of floor(a * 2^32), exact in double precision for these small arguments
+    value = struct.unpack(">f", struct.pack(">I", bits))[0]
+    return (int((value - math.floor(value)) * 2.0 ** 32) >> 9) & 0x1FFFF
+
+
+def check_carry(model, table, scratch):
+    # Stop if a new generated table or model no longer puts these seeds one carry away from the next unit.
+    seed = model.seed
+    words = load_words(model, carry_words(table), scratch, "carry.hex")
+    for segment, (word, remainder, arguments) in CARRY_WORDS.items():
+        c1, c2 = (word >> 13) & 0x3FFFFF, word & 0x1FFF
+        low = ((1 << 28) + (c1 * remainder << 16) + c2 * remainder * remainder) % (1 << 29)
+        if word >> 35 != table[2 * 64 + segment] >> 35 or low >> 7 != (1 << 22) - 1:
+            sys.exit(f"the exp2 carry word of segment {segment} no longer fits the table; search it again")
+        for a in arguments:
+            if model.table_address(EXP2, a, 0) != 2 * 64 + segment or exp2_remainder(a) != remainder:
+                sys.exit(f"exp2 argument {a:08x} is not at segment {segment} and remainder {remainder:05x}")
+        plain = model.evaluate_array(EXP2, list(arguments), [0] * len(arguments), words)
+
+        # evaluate again with the model's seed one unit higher
+        model.seed = lambda number, d, coefficients: seed(number, d, coefficients) + 1
+        try:
+            raised = model.evaluate_array(EXP2, list(arguments), [0] * len(arguments), words)
+        finally:
+            model.seed = seed
+        if any(plain[0] == raised[0]):
+            sys.exit(f"an exp2 result of segment {segment} no longer moves with the seed's last bit")
+
+
+def carry_cases(cases, rng, section):
+    for _, _, arguments in CARRY_WORDS.values():
+        for a in arguments:
+            for _ in range(2):
+                cases.add(section, rng.randrange(CORES), EXP2, a, rng.getrandbits(32))
+
+
 def segment_operand(rng, func, segment, sign, exponent):
     # an operand whose table address has the given segment, at the given sign and exponent
     if func in (SQRT, RSQRT):
@@ -589,11 +659,17 @@ def generate(options, out):
         cases = sweep_cases(rng, operands, 3)
         tie_words_list = tie_words(base_words)
         tie_cases(cases, rng, 2)
+        rng = random.Random(options.seed + 3)
+        near_one_cases(cases, rng, 3)
+        carry_cases(cases, rng, 3)
+        check_carry(model, base_words, scratch)
+        tie_words_list = carry_words(tie_words_list)
         write_table(os.path.join(out, "sweep_table.hex"),
-                    f"{header}: the table with exp2 seeds at a rounding tie", tie_words_list)
+                    f"{header}: the table with exp2 seeds at a rounding tie and seed sums below a carry",
+                    tie_words_list)
         tie = load_words(model, tie_words_list, scratch, "tie.hex")
         check_tie(model, tie)
-        cases.write(out, header, model, {0: (base, base), 1: (base, base), 2: (tie, tie)})
+        cases.write(out, header, model, {0: (base, base), 1: (base, base), 2: (tie, tie), 3: (tie, tie)})
 
         # arbitrary words loaded on an idle pool
         rng = random.Random(options.seed + 2)
