@@ -9,6 +9,10 @@ if {![info exists ::env(SFU_TILE_VIEWS)]} {
 }
 source flow/$level.tcl
 puts "check: $level, $odb"
+if {![file readable $odb]} {
+  puts "check: FAIL (cannot read $odb)"
+  exit 1
+}
 read_db $odb
 
 set block [ord::get_db_block]
@@ -44,13 +48,16 @@ foreach bterm [$block getBTerms] {
 }
 puts "check: routing layers up to $limit_layer"
 
-# utilization: cells and taps over the core, macros left out
+# utilization: cells and taps over the core, macros, fill and decaps left out
 set core [$block getCoreArea]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER" || [regexp {^(FILLER|DECAP)} [$master getName]]} {
+    continue
+  }
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
@@ -77,6 +84,7 @@ set die_h [um [$die dy]]
 if {$level eq "sfu_tile"} {
   # tile: one pin edge facing the spine, the bus in order, the clock in the middle
   set utilization [expr {100.0 * $cell_area / $core_area}]
+  set summary [format "utilization %.1f%%" $utilization]
   puts [format "check: utilization %.1f%% of %.0f um2, target %.0f%%" $utilization $core_area $utilization_target]
   if {$utilization > $utilization_target + 3.0 || $utilization < $utilization_target - 5.0} {
     fail [format "utilization %.1f%% is not within 55%% to 63%%" $utilization]
@@ -156,18 +164,30 @@ if {$level eq "sfu_tile"} {
       }
     }
   }
+  set channels {}
   foreach row {north south} {
+    if {![dict exists $tiles $row]} {
+      fail "no tile in the $row row"
+      continue
+    }
     set spans [lsort -real -index 0 [dict get $tiles $row]]
     if {[llength $spans] != $tile_columns} {
       fail "$row row holds [llength $spans] tiles"
     }
     for {set column 1} {$column < [llength $spans]} {incr column} {
       set channel [expr {[lindex $spans $column 0] - [lindex $spans $column-1 1]}]
+      lappend channels $channel
       if {$channel > 12.0} {
         fail [format "channel of %.1f um in the $row row, over 12 um" $channel]
       }
     }
   }
+  if {[llength $channels] > 0} {
+    set summary [format "channels %.1f to %.1f um" [tcl::mathfunc::min {*}$channels] [tcl::mathfunc::max {*}$channels]]
+  } else {
+    set summary "no channels"
+  }
+  puts "check: [llength $channels] channels between tiles, [lrange $summary 1 end]"
   set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
   puts [format "check: spine cells %.0f um2, %.1f%% of the area beside the macros" $cell_area $utilization]
 
@@ -298,6 +318,8 @@ dict for {clock counts} $lengths {
 
 if {$failures} {
   puts "check: $failures failures"
+  puts "check: FAIL ($level, $summary, $failures failures)"
   exit 1
 }
 puts "check: floorplan and scan targets met"
+puts "check: PASS ($level, $summary)"

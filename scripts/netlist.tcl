@@ -2,8 +2,7 @@
 
 # Stop the check with a FAIL line and a non-zero exit.
 proc fail {check message} {
-  puts "$check: $message"
-  puts "$check: FAIL"
+  puts "$check: FAIL ($message)"
   exit 1
 }
 

@@ -24,6 +24,18 @@ foreach tool {iverilog vvp yosys timeout} {
 }
 
 set levels [dict get $options -levels]
+
+# Both netlists must be there before any run starts.
+if {"netlist" in [dict get $options -sources]} {
+  foreach level [dict get $options -levels] {
+    foreach option [expr {$level eq "sfu_top" ? {-tile -top} : {-tile}}] {
+      if {![file readable [dict get $options $option]]} {
+        fail $check "cannot read [dict get $options $option]"
+      }
+    }
+  }
+}
+
 set runs {}
 
 # Each run is one bench on one design from one start: x (every flip-flop unknown, as Icarus starts it) or zero
@@ -243,10 +255,11 @@ while {[llength $pending] > 0 || [dict size $active] > 0} {
   }
 }
 
+set names [join [lmap run $runs {dict get $run name}] ", "]
 if {$failures > 0} {
   puts "$check: $failures of [llength $runs] runs failed"
-  puts "$check: FAIL"
+  puts "$check: FAIL ($failures of [llength $runs] runs failed: $names)"
   exit 1
 }
 puts "$check: all [llength $runs] runs passed"
-puts "$check: PASS"
+puts "$check: PASS ([llength $runs] runs: $names)"

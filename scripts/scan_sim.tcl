@@ -21,12 +21,22 @@ foreach tool {iverilog vvp timeout} {
   }
 }
 
+# Both netlists must be there before any run starts.
+foreach level [dict get $options -levels] {
+  foreach option [expr {$level eq "sfu_top" ? {-tile -top} : {-tile}}] {
+    if {![file readable [dict get $options $option]]} {
+      fail $check "cannot read [dict get $options $option]"
+    }
+  }
+}
+
 set wrappers $work/threshold_cells.v
 write_threshold_wrappers $check $wrappers
 set models [concat [kit_models $check] [list $wrappers]]
 set tile_netlist [dict get $options -tile]
 set failures 0
 set jobs {}
+set figures {}
 
 foreach level [dict get $options -levels] {
   set netlist [dict get $options [expr {$level eq "sfu_tile" ? "-tile" : "-top"}]]
@@ -119,10 +129,11 @@ dict for {level job} $jobs {
   } else {
     puts "$check: $level PASS ($seconds s): $chains chains hold all $total scan flip-flops"
   }
+  lappend figures "$level $chains chains, $total of $scan_flops flip-flops"
 }
 
 if {$failures > 0} {
-  puts "$check: FAIL"
+  puts "$check: FAIL ([join $figures {; }])"
   exit 1
 }
-puts "$check: PASS"
+puts "$check: PASS ([join $figures {; }])"

@@ -17,6 +17,7 @@ set limit [dict get $options -limit]
 # Count the standard cells of the level's own module: tap, fill and decap cells are left out, and so are macros
 # and hardened blocks, whose names carry no threshold suffix.
 set failures 0
+set figures {}
 puts [format "%s: %-9s %8s %8s %8s %8s %7s" $check level cells LVT RVT SLVT share]
 foreach level [dict get $options -levels] {
   set netlist [dict get $options [expr {$level eq "sfu_tile" ? "-tile" : "-top"}]]
@@ -41,6 +42,7 @@ foreach level [dict get $options -levels] {
   set share [expr {100.0 * [dict get $counts SL] / $total}]
   puts [format "%s: %-9s %8d %8d %8d %8d %6.3f%%" $check $level $total [dict get $counts L] [dict get $counts R] \
     [dict get $counts SL] $share]
+  lappend figures [format "%s %.2f%%" $level $share]
   if {$share > $limit} {
     incr failures
     puts [format "%s: %s is over the limit of %s%% (%s)" $check $level $limit $netlist]
@@ -48,7 +50,7 @@ foreach level [dict get $options -levels] {
 }
 
 if {$failures > 0} {
-  puts "$check: FAIL"
+  puts "$check: FAIL ([join $figures {, }], limit $limit% for each level)"
   exit 1
 }
-puts "$check: PASS (limit $limit% for each level)"
+puts "$check: PASS ([join $figures {, }], limit $limit% for each level)"
