@@ -242,9 +242,10 @@ set ratio [expr {100.0 * $idle_mw / $workload_mw}]
 set cell_ratio [expr {100.0 * [dict get $cells_mw idle] / [dict get $cells_mw workload]}]
 puts [format "%s: workload %.3f mW (SRAMs %d x %.1f mW), idle %.3f mW (SRAMs by Liberty), standard cells alone %.2f%%" \
   $check $workload_mw $sram_count [dict get $options -sram-mw] $idle_mw $cell_ratio]
-set figures [format "idle %.3f mW / workload %.3f mW = %.2f%%, limit %s%%" $idle_mw $workload_mw $ratio \
-  [dict get $options -limit]]
-if {$ratio > [dict get $options -limit]} {
+# Judge both the pool with its SRAMs and the standard cells alone, which is how the specification states the limit.
+set figures [format "idle %.3f mW / workload %.3f mW = %.2f%%, standard cells alone %.2f%%, limit %s%%" $idle_mw \
+  $workload_mw $ratio $cell_ratio [dict get $options -limit]]
+if {$ratio > [dict get $options -limit] || $cell_ratio > [dict get $options -limit]} {
   puts "$check: FAIL ($figures)"
   exit 1
 }

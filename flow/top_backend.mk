@@ -1,0 +1,49 @@
+# top back end: clock tree, routing, final database and GDS
+
+# Every back-end stage runs OpenROAD on six threads, so that repeated runs give the same database.
+TOP_BACKEND_THREADS := 6
+TOP_WORK := $(FLOW_WORK)/sfu_top
+TOP_TILE_WORK := $(FLOW_WORK)/sfu_tile
+TOP_KIT := $(FLOW_HOME)/platforms/asap7
+
+.PHONY: cts-top grt-top route-top final-top gds-top backend-top
+
+cts-top: $(TOP_WORK)/6_1_cts.odb
+grt-top: $(TOP_WORK)/6_2_grt.odb
+route-top: $(TOP_WORK)/6_3_route.odb
+final-top: $(TOP_WORK)/6_final.odb
+gds-top: $(TOP_WORK)/6_final.gds
+backend-top: gds-top
+
+# OpenROAD stages
+$(eval $(call stage,sfu_top,6_1_cts,flow/top_cts.tcl,$(TOP_WORK)/5_place.odb flow/corners.tcl constraints/sfu_top.sdc \
+  $(TILE_VIEWS)))
+$(eval $(call stage,sfu_top,6_2_grt,flow/top_global_route.tcl,$(TOP_WORK)/6_1_cts.odb flow/corners.tcl \
+  constraints/sfu_top.sdc $(TILE_VIEWS)))
+$(eval $(call stage,sfu_top,6_3_route,flow/top_detail_route.tcl,$(TOP_WORK)/6_2_grt.odb))
+$(eval $(call stage,sfu_top,6_final,flow/top_finish.tcl,$(TOP_WORK)/6_3_route.odb flow/corners.tcl \
+  constraints/sfu_top.sdc $(TILE_VIEWS)))
+
+$(foreach stage,6_1_cts 6_2_grt 6_3_route 6_final,$(eval $(TOP_WORK)/$(stage).odb: FLOW_THREADS := $(TOP_BACKEND_THREADS)))
+
+$(TOP_WORK)/6_final.def $(TOP_WORK)/6_final.v $(TOP_WORK)/6_final.spef: $(TOP_WORK)/6_final.odb
+
+# KLayout technology with the kit's LEFs and both macros' abstracts. Their paths count from the DEF's folder.
+TOP_LEFS := $(TOP_KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(TOP_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(TOP_KIT)/lef/fakeram_256x64.lef $(TOP_TILE_WORK)/sfu_tile.lef
+TOP_CELL_GDS := $(foreach vt,L R SL,$(TOP_KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(FLOW_WORK)/top_backend/klayout.lyt: $(TOP_KIT)/KLayout/asap7.lyt $(TOP_TILE_WORK)/sfu_tile.lef
+	@mkdir -p $(@D)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ --lef-files $(TOP_LEFS) \
+	  --reference-dir $(TOP_WORK)
+
+# Stream the DEF with the platform's layer map, and merge the cells' layouts and the routed tile, keeping them as
+# instances. The kit ships no layout for fakeram_256x64, so its cell stays empty.
+$(TOP_WORK)/6_final.gds: $(TOP_WORK)/6_final.def $(FLOW_WORK)/top_backend/klayout.lyt $(TOP_TILE_WORK)/6_final.gds
+	@echo "flow: sfu_top 6_final.gds"
+	GDS_ALLOW_EMPTY=fakeram_256x64 klayout -zz -rd design_name=sfu_top -rd in_def=$(TOP_WORK)/6_final.def \
+	  -rd in_files="$(TOP_CELL_GDS) $(TOP_TILE_WORK)/6_final.gds" -rd seal_file= -rd out_file=$@ \
+	  -rd tech_file=$(FLOW_WORK)/top_backend/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP_WORK)/logs/6_gds.log 2>&1 || (tail -20 $(TOP_WORK)/logs/6_gds.log; false)
+	@grep -E "ERROR|WARNING|All LEF cells" $(TOP_WORK)/logs/6_gds.log
