@@ -46,7 +46,8 @@ plusargs (``test=NAME``) and run in every ``signoff run --only bench``.
      - Every clock gate's enable includes the reset.
      - ``make reset-sim``: four-state reset simulation in Icarus of the tile and the top, on the RTL and the placed
        netlists, with every flip-flop started at X and at 0. It fails on a copy whose root gate leaves out the reset.
-       Gate-level bench runs from random and all-ones starts follow with the routed netlists.
+       Sign-off's gate-level runs from random and all-ones starts pass on the tile's synthesized and routed netlists
+       and on the synthesized top.
    * - R5
      - Two cores keep the pool full with divides, so two tiles are free each cycle. A third core's square root lands
        on lane 2, and a fixed lane order gives both free tiles to lanes 0 and 1 every cycle, so lane 2 waits as long as
@@ -104,13 +105,14 @@ plusargs (``test=NAME``) and run in every ``signoff run --only bench``.
      - The tile is sized from its first synthesis for 60% utilization, 99.036 x 68.04 um, and the die follows at
        428.5 x 214.4 um.
      - ``make check-floorplan``: the tile, resized to 99.036 x 68.04 um from its first synthesis, is at 61% after
-       placement.
+       placement. ``make floorplan-final`` finds 64.5% in the routed tile, after the clock tree and hold repair, which
+       misses the 60% target and stands in ``signoff/pending``.
    * - R13
      - Tile at 36% SLVT and top at 10% give 33.9% over the whole design, which passes a whole-design limit while the
        tile fails its own.
      - medium
      - At most 35% SLVT for each level.
-     - ``make slvt-share`` on each level's netlist against 35% (0.014% on both placed levels).
+     - ``make slvt-share`` on each level's netlist against 35% (0.014% on both placed levels, 0.23% on the routed tile).
    * - S1
      - Lane 0 runs at full rate and the stall sets at edge n+1. In cycle n+1 the dispatch register holds A, the lane
        register holds B with its word on the SRAM output, and ``lane_free`` is still high, so the network grants C. With

@@ -196,3 +196,60 @@ utilization, keep-outs, pin sides, macro orientation, chains and routing layers.
 
 Both levels are within the 5% of the period (62 ps) that the first placement pass aims at. The top's figures use the
 tile's views from its placed database, and its utilization counts the tiles and SRAMs as macros.
+
+Tile back end
+-------------
+
+``make gds-tile views-tile`` takes the placed tile through the clock tree, global and detailed routing, fill,
+extraction and GDS, on six threads. Setup is repaired at the slow corner and hold at the fast corner, each with a 10 ps
+margin that covers the tile's hold reading a few ps worse in flat timing. The tree runs from ``core_clk`` through the
+root gate and the stage gates, with LVT BUFx4 to BUFx12 and the clock estimated on M5. After the tree the SDC is read
+again, so that the port budgets count from the mean arrival of the built tree. Signals route on M2 to M6 and the clock
+on M4 to M6 with a quarter of every layer's tracks held back. ASAP7 has no antenna rules, so ``check_antennas`` finds
+nothing to repair. Fill uses the fillers and decaps of all three thresholds, because the filler placer fills a gap only
+with cells of its neighbours' implant.
+
+.. list-table:: Routed tile (records in runs/)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Value
+     - Run
+   * - Setup WNS at SS, extracted
+     - +30.6 ps
+     - ``make final-tile``, sign-off slack
+   * - Hold WNS at FF, extracted
+     - +6.6 ps
+     - same
+   * - Detailed-route violations
+     - 0, after 8 iterations in 3,805 s
+     - ``make route-tile``
+   * - Cell area, utilization
+     - 4,092 um2, 64.5% of the core
+     - sign-off placement, ``make floorplan-final``
+   * - Clock insertion at SS
+     - 293 ps (the view's clock-tree path)
+     - ``make views-tile``
+   * - Power with the workload's activity
+     - 2.26 mW
+     - sign-off power
+
+The views for the top are written from the routed database with its parasitics, one corner a session, from the SDC's
+``views`` mode, which leaves out port drivers, derates and uncertainty.
+
+Top back end
+------------
+
+``make gds-top`` builds the top's clock tree, routing and GDS. ``core_clk`` has a trunk of three BUFx12f buffers from
+the west pin to two taps at the spine's centre. One tap feeds the eight tile clock pins through a buffer in the middle
+of each half and a buffer beside each pin, with equal wires, and the tree builder skips these nets. The other tap
+carries the register tree that the tree builder makes. The SRAM clock pins are taken off before the tree and hung on
+the nearest ungated leaf, each through a BUFx4, because the tree builder would give them a macro tree of their own.
+Delay buffers at the clock gates' pins bring the gated branches together, and a delay at whichever tap is early lines
+the top's flip-flops up with the tiles' registers, whose insertion delay comes from the tile's view. ``scan_en`` is
+rebuilt as a tree by location, since placement repair leaves it as a chain of buffers.
+
+The first pass ended after the clock tree (``runs/records/top_backend_first.rst``): -6.9 ps of setup at SS and
+-5.1 ps of hold at FF after repair, with 12,042 hold buffers on scan-in pins, and a global route that overflowed. The
+detailed route, finish and GDS stages of the top have not run yet.

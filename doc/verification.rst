@@ -83,7 +83,7 @@ bench-cases-check`` fails when the cases no longer match the model and table.
      -
 
 The figures come from ``signoff run signoff/sfu_top.toml --only lock,design,bench`` on the committed RTL. All runs
-together take about 2 seconds in Verilator.
+together take about 2.5 seconds in Verilator.
 
 Sign-off checks of the sources
 ------------------------------
@@ -197,8 +197,35 @@ it cannot run. ``make project-checks`` runs all three on the placed netlists.
    The share of SLVT cells among each level's own standard cells, taps, fill and decap left out, against 35%. Both placed
    levels have 0.014%. It failed with a limit of 0.01%.
 
-Not yet run
------------
+Own checks on the final files
+-----------------------------
 
-Gate-level simulation of the synthesized and final netlists, coverage in CI, and the own checks on the final netlists
-need the routed levels and are not run yet.
+``make own-checks`` runs the checks below on the final databases, netlists and parasitics, and collects each result
+line in ``build/checks/summary.txt``. Each fails when a file is missing.
+
+``make flat-timing``
+   Reads the top's final netlist and the tile's, the top's SPEF and the tile's once for each copy (``read_spef -path``),
+   and times the whole pool flat in both modes at SS and FF with the specification's derates and uncertainties. It
+   also gives the skew within ``core_clk`` over every register of the top and of the eight tiles, against 100 ps. With
+   the top's SPEF given in place of the tile's it failed, as it should.
+
+``make power-ratio``
+   Simulates the bench's ``workload`` and ``idle`` runs on the final netlists in Verilator, with cell models that Yosys
+   writes from the kit's typical Liberty, dumps each run's printed window, and computes power with parasitics in
+   OpenSTA. The SRAMs count 3 mW each at full load and their Liberty's figure in idle. The ratio is judged with the SRAMs
+   and for the standard cells alone. With the idle and workload dumps swapped it failed.
+
+``make floorplan-final``, ``reset-sim-final``, ``scan-sim-final``, ``slvt-share-final``
+   The floorplan, reset, scan and SLVT checks above on the final files.
+
+On the tile's final files reset-sim passed from X and zero starts (24 s), scan-sim shifted all four chains through the
+1,873 flip-flops (67 s), and the SLVT share is 0.23%. ``floorplan-final`` fails on the tile at 64.5% utilization
+against the band of 55% to 63% around the specification's 60%. The top has no final files yet, so flat timing, the
+skew across the hierarchy, the power ratio and the top's final-netlist checks have not run.
+
+Gate-level simulation
+---------------------
+
+Sign-off's gatesim runs every bench run on the synthesized and the final netlist, from three random starts and from all
+ones. The tile passes on both netlists. The synthesized top passes all twelve runs, and its final netlist does not
+exist yet.

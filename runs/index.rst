@@ -1,9 +1,10 @@
 Runs
 ====
 
-Each row is a run that decided something. Times are in ps at the slow corner (SS, 0.63 V, 100 C) with 5% derates and
-40 ps of setup uncertainty, on ideal clocks until a tree is built. Hold is the worst hold slack. Overflow and DRC
-count are left empty until the level is routed.
+Each row is a run that decided something. Setup times are in ps at the slow corner (SS, 0.63 V, 100 C) with 5% derates
+and 40 ps of setup uncertainty, on ideal clocks until a tree is built. Hold is the worst hold slack, at the fast corner
+once a tree is built. Overflow is the global router's, DRC the router's violations after detailed routing, and the
+cell area leaves out fill. Empty cells were not measured at that stage.
 
 .. list-table::
    :header-rows: 1
@@ -46,12 +47,42 @@ count are left empty until the level is routed.
      -
      - 63,509
 
+   * - :doc:`records/tile_backend_first`
+     - sfu_tile
+     - global route
+     - +10.2
+     - 0
+     - +7.4
+     - 0
+     -
+     - 4,117
+   * - :doc:`records/tile_route`
+     - sfu_tile
+     - GDS, SIGNOFF PASS
+     - +30.6
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 4,092
+   * - :doc:`records/top_backend_first`
+     - sfu_top
+     - clock tree; global route overflowed
+     - -6.9
+     - -15.5
+     - -5.1
+     - 284,321
+     -
+     - 64,558
+
 Runs without layout figures: :doc:`records/tile_gatesim_first` (the tile's first gate-level bench, failed on RTL
 assertions judged before reset).
 
-The first back-end pass of the tile, :doc:`records/tile_backend_first`, reached global routing at +10.2 ps of setup
-and +7.4 ps of hold slack with no overflow; its detailed routing converged but was lost at filler placement.
+The first back-end pass of the tile reached global routing with no overflow, and its detailed routing converged but
+was lost at filler placement. The second run routed it to GDS, and the tile's whole sign-off run passed. The top's
+first back-end pass built its clock tree, but its global route overflowed and was stopped.
 
-The pictures ``sfu_tile_place.png`` and ``sfu_top_place.png`` show the placed levels of the last two runs: the top with
-its eight tile outlines, the four SRAMs at the spine's centre and the AXI4-Lite slave at the west end, the tile with its
-units in colour.
+The pictures ``sfu_tile_place.png`` and ``sfu_top_place.png`` show the placed levels of the first placement runs: the
+top with its eight tile outlines, the four SRAMs at the spine's centre and the AXI4-Lite slave at the west end, the
+tile with its units in colour. ``sfu_tile_route.png`` shows the routed tile's wires on M2 to M6 (``make route-images``),
+with its pin edge at the top. The top has no routed picture yet.

@@ -6,7 +6,7 @@ scoreboards. It is built on ASAP7 at 800 MHz as eight hardened `sfu_tile` copies
 the request network, four dispatch lanes with their coefficient SRAMs, tile assignment, result return, the global stall
 and an AXI4-Lite configuration port.
 
-![Placed top level](runs/sfu_top_place.png)
+![Routed tile](runs/sfu_tile_route.png)
 
 The specification is in [doc/](doc/index.rst): the design and its floorplan in `doc/specification.rst`, the ports and
 registers in `doc/interface.rst`, the arithmetic in `doc/numerics.rst`, the constraints in `doc/constraints.rst`, the
@@ -15,30 +15,32 @@ flow in `doc/implementation.rst`, the checks in `doc/verification.rst` and the d
 
 ## Status
 
-The figures come from commit 3fba909, as recorded in [runs/](runs/index.rst) and `doc/verification.rst`:
-the bench figures from `signoff run signoff/sfu_top.toml --only lock,design,bench`, the placed figures from
-`make flow`, the own checks from `make project-checks` on the placed netlists. The design is **not signed off**: both
-levels end at detailed placement, with no clock tree, routing or GDS yet, and every open item stands in
-`signoff/pending`.
+The RTL is frozen (see the specification's "RTL freeze" section). The tile, `sfu_tile`, is signed off:
+`signoff run signoff/sfu_tile.toml` gave **SIGNOFF PASS** on its routed GDS (26 checks passed, the rest not
+applicable), with its figures in `runs/signoff.csv`. The pool as a whole is **not signed off**: the top level's state is
+given below and every open item stands in `signoff/pending`. Each figure names the run that made it. Records are in
+[runs/](runs/index.rst).
 
 | Target (specification) | Measured | State |
 | --- | --- | --- |
-| Two-pass throughput, 4 results a cycle | 4.00 (`test=workload`) | met |
+| Two-pass throughput, 4 results a cycle | 4.00 (`test=workload`, sign-off bench) | met |
 | Reciprocal latency at most 18 cycles | 17 (`test=latency`) | met |
 | Divide latency at most 24 cycles | 23 (`test=latency`) | met |
 | Divide and square root correctly rounded | 0 misrounded of 36.1M inputs (`make model-check`) | met |
 | Reciprocal, rsqrt, exp2, log2 within 1 ulp | 0.500, 0.580, 0.622, 0.926 ulp worst (`make model-check`) | met |
 | Every result bit-exact to the model | 12 bench runs and 4 tile-test tables pass | met |
-| core_clk 800 MHz at SS, 0.63 V, 100 C | tile -0.9 ps, top -2.5 ps at detailed placement, ideal clocks | open: no clock tree or parasitics yet |
-| Skew within core_clk at most 100 ps | not measured | open: no clock tree yet |
-| Tile utilization 60% | 61% of a 99.036 x 68.04 um tile | met at placement |
-| Channels between tiles at most 12 um | 8.1 um | met |
-| SLVT at most 35% of each level's cells | tile 0.014%, top 0.014% (`make slvt-share`, placed netlists) | met at placement |
-| Static IR drop 1% tile, 2% top | not measured | open: no routed grid analysis yet |
-| Idle power at most 15% of full load | not measured | open: needs final netlists with parasitics |
+| Bench on netlists from random starts | tile: synthesized and final netlists pass (sign-off gatesim) | met on the tile |
+| Coverage at least 90% of lines and branches | 100% (sign-off coverage, both levels, in CI) | met |
+| core_clk 800 MHz at SS, 0.63 V, 100 C, 5% OCV | tile +30.6 ps setup (SS), +6.6 ps hold (FF), extracted (sign-off slack) | met on the tile |
+| Static IR drop 1% tile, 2% top | tile passes (sign-off ir) | met on the tile |
+| DRC, LVS | tile passes (sign-off drc, lvs) | met on the tile |
+| Tile utilization 60% | 64.5% of the routed tile's core (`make floorplan-final`) | missed, in `signoff/pending` |
+| Channels between tiles at most 12 um | 8.1 um (`make check-floorplan`) | met |
+| SLVT at most 35% of each level's cells | tile 0.23% on the final netlist (`make slvt-share-final`) | met on the tile |
 | About 183,000 placed cells | 255,026 cells at synthesis (tile 27,979, top 31,194) | missed: 39% over, see `doc/implementation.rst` |
-| DRC, LVS, antennas | not run | open: no GDS yet |
-| Bench on netlists from random starts (sign-off gatesim) | fails on the synthesized tile: RTL assertions judged before reset | open, see `runs/records/tile_gatesim_first.rst` |
+| Skew within core_clk at most 100 ps across the hierarchy | not measured: needs the top's final files (`make flat-timing`); after the top's clock tree, an estimate from the tile views puts the top's flip-flops at 566 to 611 ps and the tiles' registers at 588 ps (SS) | open |
+| Idle power at most 15% of full load | not measured: needs the top's final files (`make power-ratio`) | open |
+| Top routed, GDS, signed off | the top ends at its clock tree: -6.9 ps setup (SS), -5.1 ps hold (FF) after repair; its global route overflowed (see `runs/records/top_backend_first.rst`) | open |
 
 ## Using the repository
 
@@ -54,5 +56,11 @@ sign-off and is not part of this repository.
 | `make model-check` | The reference model against double precision and exact arithmetic |
 | `make flow` | Synthesis, floorplan, power grid and placement of both levels, with the tile's views for the top |
 | `make check-floorplan` | The floorplan and scan targets on both placed levels |
+| `make gds-tile views-tile` | The tile's clock tree, routing, final database, GDS and its views for the top |
+| `make gds-top` | The top's clock tree, routing, final database and GDS |
+| `make signoff` | Both levels from the sources to GDS, `signoff run` on each, the own checks and the hand-off views; it takes hours |
+| `make own-checks` | Flat timing and skew across the hierarchy, the idle to full-load power ratio, and the floorplan, reset, scan and SLVT checks on the final files |
+| `make handoff` | The pool's GDS, LEF, Liberty at three corners, netlists, parasitics and SDC in `build/handoff/` |
 
-`build/` holds every generated file and may be a link to a cache folder.
+`build/` holds every generated file and may be a link to a cache folder. The `signoff` command is the only sign-off.
+The project's own scripts cover only the targets that it does not measure.
