@@ -77,6 +77,38 @@ congestion iterations. For the 20 minutes it was let run, its log matched the un
 the cut either did not reach the router or does not matter at that depth. It was stopped without a result, and the
 cause of the overflow inside the tiles is not settled.
 
-Next steps: an abstract that leaves the tile's pin edge open, chains stitched within a clock-gate branch or a smaller
-hold margin on scan paths, so that hold repair needs far fewer buffers, and then global routing again, judged before
-detailed routing.
+Sorting the first pass's congestion report by place gives this split of the overflow (gcells, overflow):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Place
+     - Horizontal
+     - Vertical
+   * - spine
+     - 2,479, 20,801
+     - 130, 249
+   * - inside a tile, within 3 um of its pin edge
+     - 1,992, 18,716
+     - 714, 1,480
+   * - inside a tile, 3 to 10 um from its pin edge
+     - 4,498, 21,602
+     - 1,184, 1,949
+   * - inside a tile, deeper
+     - 1,017, 3,710
+     - 7,972, 10,991
+   * - channels and margins
+     - 14, 66
+     -
+
+Over a tile the top has no horizontal layer at all, since the tile's abstract blocks M2 to M6 and M7 runs north to
+south, and M8 and M9 carry only the supplies. The horizontal overflow in the spine and in the tiles' first 10 um is the
+spine's east-west demand spilling over its edges, so the spine lacks horizontal tracks for the routed top, with its
+12,042 hold buffers and 778 port buffers, even though its westward cut at placement used 38%. The vertical overflow
+deep inside the tiles sits on M7 where the core ports cross the tile rows.
+
+Next steps, to be judged at global route before any detailed routing: fewer hold buffers (chains stitched within a
+clock-gate branch, so that scan-in paths see no branch skew), a taller spine or more of the top's east-west wiring on
+M6 and M4 over the SRAMs, a wider M7 allowance where the core ports cross the tiles, and an abstract that leaves the
+tile's pin edge open.
