@@ -53,3 +53,7 @@ Every sfu_tile row was then taken out of ``signoff/pending``, and the run repeat
 ``runs/signoff.csv`` and ended in ``SIGNOFF PASS sfu_tile: 26 passed``, the checks without an object (macros, antenna,
 levels and the like) not applicable. The mutants check passed its score with eight survivors in the tile's own units,
 each of which needs a better test or a reason (see the verification chapter).
+
+After ``test=sweep`` gained the cases that catch two of the survivors, the whole run was repeated on the same GDS and
+gave ``SIGNOFF PASS sfu_tile: 27 passed``, the record now compared with ``runs/signoff.csv``. Six survivors remain,
+none of them visible at the ports.

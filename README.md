@@ -16,7 +16,7 @@ flow in `doc/implementation.rst`, the checks in `doc/verification.rst` and the d
 ## Status
 
 The RTL is frozen (see the specification's "RTL freeze" section). The tile, `sfu_tile`, is signed off:
-`signoff run signoff/sfu_tile.toml` gave **SIGNOFF PASS** on its routed GDS (26 checks passed, the rest not
+`signoff run signoff/sfu_tile.toml` gave **SIGNOFF PASS** on its routed GDS (27 checks passed, the rest not
 applicable), with its figures in `runs/signoff.csv`. The pool as a whole is **not signed off**: the top level's state is
 given below and every open item stands in `signoff/pending`. Each figure names the run that made it. Records are in
 [runs/](runs/index.rst).
