@@ -9,53 +9,17 @@ set top_spef $::env(POWER_TOP_SPEF)
 set activity $::env(POWER_VCD)
 set scope $::env(POWER_SCOPE)
 set tag "power-ratio: $run"
-set platform $::env(FLOW_HOME)/platforms/asap7
-set started [clock seconds]
+source [file join [file dirname [info script]] pool_sta.tcl]
 
-proc progress {message} {
-  global tag started
-  puts [format "%s: %s (%d s)" $tag $message [expr {[clock seconds] - $started}]]
-}
-
-proc stop {message} {
-  global tag
-  puts "$tag: ERROR $message"
-  exit 1
-}
-
-# typical Liberty; the SRAM has only this view
-set lib_dates {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120}
-suppress_msg 1212 1111
-foreach vt {LVT RVT SLVT} {
-  dict for {group date} $lib_dates {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_TT_nldm_${date}.lib.gz
-  }
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_TT_nldm_220123.lib
-}
-read_liberty $platform/lib/NLDM/fakeram_256x64.lib
-
-# flat design with the parasitics of every copy
+# typical Liberty, and the pool linked with its parasitics
 foreach file [list $tile_netlist $top_netlist $tile_spef $top_spef $activity] {
   if {![file readable $file]} {
     stop "cannot read $file"
   }
 }
-read_verilog $tile_netlist
-read_verilog $top_netlist
-if {![link_design sfu_top]} {
-  stop "link of sfu_top failed"
-}
-set tiles [lsort [lmap cell [get_cells -filter "ref_name == sfu_tile" *] {get_full_name $cell}]]
-if {[llength $tiles] != 8} {
-  stop "sfu_top holds [llength $tiles] sfu_tile instances, not 8"
-}
-if {[llength [get_cells [lindex $tiles 0]/*]] < 1000} {
-  stop "$tile_netlist does not define the tile's cells"
-}
-read_spef $top_spef
-foreach tile $tiles {
-  read_spef -path $tile $tile_spef
-}
+read_pool_liberty TT
+set tiles [link_pool $tile_netlist $top_netlist]
+read_pool_parasitics $top_spef $tile_spef $tiles
 sta::redirect_string_begin
 report_parasitic_annotation
 set annotation [sta::redirect_string_end]
