@@ -264,8 +264,10 @@ rebuilt as a tree by location, since placement repair leaves it as a chain of bu
 
 After the tree the top's chains are reordered along it (see Scan), and hold repair then pads the few shift paths
 left between branches. The top reads the tile through ``build/sfu_tile/sfu_tile.lef`` (``flow/tile_abstract.py``),
-which blocks M1 to M5 over the whole tile and shows M6 as the tile's own wires, so that the top can route over the
-tiles on M6 and M7. The global router halves the capacity of the layer above a block's obstruction, which would take
+which blocks M1 to M5 over the tile up to 1.04 um from its north edge, shows the tile's exact M1 to M5 shapes in
+that band, where all its signal pins sit, and shows M6 as the tile's own wires, so that the top can route over the
+tiles on M6 and M7. In the band, each tile wire that joins a pin from inside stops 36 nm short of the pin, so that no
+obstruction touches a pin; an obstruction over the pins left the top's detailed router no legal end on them. The global router halves the capacity of the layer above a block's obstruction, which would take
 M7 over the tiles from the core ports, so the global-route stage swaps the tiles for a twin without M6 obstructions
 and back again before timing repair. Signals route on M2 to M7 with a quarter of every layer's tracks kept in
 reserve. Detailed routing runs one iteration on fourteen threads, and that iteration has not yet ended on the top.

@@ -4,6 +4,11 @@ Joins two abstracts that OpenROAD wrote of the routed tile: M1 to M5 come from t
 over the whole tile, and M6 from the exact one, so that the top can route over the tiles on M6 and M7 wherever the
 tile has no M6 wire. The M6 supply straps stay as pins and are left out of the obstructions.
 
+Within PIN_BAND of the pin edge (all signal pins sit on the north edge, on M3 and M5), M1 to M5 are exact too: a
+bloated obstruction that covers the pins leaves the top's detailed router no legal end on them, and its first pass
+then did not finish in hours. Each exact wire that joins a pin from inside the tile is cut back PIN_CLEARANCE short of
+the pin, so that no obstruction touches a pin; the wire and the pin still meet in the tile's own layout.
+
 A second abstract, a twin named MASTER_grt, has no M6 obstructions at all. The global router halves the capacity
 of the layer above any obstruction of a block, so the tile's scattered M6 wires would take most of M7 over the
 tiles from the core ports. The top's global route runs on the twin, and detailed routing on the real abstract.
@@ -12,6 +17,10 @@ usage: tile_abstract.py BLOATED EXACT OUTPUT GLOBAL_ROUTE_OUTPUT
 """
 import re
 import sys
+
+PIN_BAND = 1.04          # um below the north edge where M1 to M5 are exact
+PIN_CLEARANCE = 0.036    # um between a pin and the cut end of its own wire (twice M3's spacing)
+BAND_LAYERS = ("M1", "M2", "M3", "M4", "M5")
 
 
 def split(path):
@@ -55,9 +64,72 @@ def supply_rects(head):
             match = re.match(r"\s*LAYER (\S+) ;", line)
             if match:
                 layer = match.group(1)
-            elif "RECT" in line and layer == "M6":
+            elif re.match(r"\s*RECT\s", line) and layer == "M6":
                 rects.add(rect(line))
     return rects
+
+
+def signal_pins(head):
+    """The rectangles of the signal pins as (layer, rect)."""
+    pins = []
+    for name, body in re.findall(r"\n  PIN (\S+)\n(.*?)\n  END \1(?=\n|$)", head, re.S):
+        if name in ("VDD", "VSS"):
+            continue
+        layer = None
+        for line in body.split("\n"):
+            match = re.match(r"\s*LAYER (\S+) ;", line)
+            if match:
+                layer = match.group(1)
+            elif re.match(r"\s*RECT\s", line):
+                pins.append((layer, rect(line)))
+    return pins
+
+
+def line_of(box):
+    return "     RECT  %.3f %.3f %.3f %.3f ;" % box
+
+
+def touches(a, b):
+    return a[0] <= b[2] and b[0] <= a[2] and a[1] <= b[3] and b[1] <= a[3]
+
+
+def open_pin_band(head, bloated_layers, exact_layers):
+    """Cut the bloated M1 to M5 back below the pin band and put the exact shapes in the band."""
+    height = float(re.search(r"\n\s*SIZE\s+\S+\s+BY\s+(\S+)\s*;", head).group(1))
+    pins = signal_pins(head)
+    if not pins:
+        raise SystemExit("tile_abstract: no signal pins")
+    for layer, box in pins:
+        if abs(box[3] - height) > 1e-6 or layer not in BAND_LAYERS:
+            raise SystemExit(f"tile_abstract: a pin off the north edge or off M1-M5: {layer} {box}")
+    cut = height - PIN_BAND
+    layers = dict(bloated_layers)
+    clipped = 0
+    for layer in BAND_LAYERS:
+        lines = []
+        for line in bloated_layers.get(layer, []):
+            box = rect(line)
+            if box[3] > cut:
+                box = (box[0], box[1], box[2], cut)
+            if box[3] > box[1]:
+                lines.append(line_of(box))
+        for line in exact_layers.get(layer, []):
+            box = rect(line)
+            if box[3] <= cut:
+                continue
+            box = (box[0], max(box[1], cut), box[2], box[3])
+            for pin_layer, pin in pins:
+                if pin_layer == layer and touches(box, pin):
+                    box = (box[0], box[1], box[2], min(box[3], pin[1] - PIN_CLEARANCE))
+                    clipped += 1
+            if box[3] > box[1]:
+                lines.append(line_of(box))
+        layers[layer] = lines
+    for layer, box in pins:
+        for line in layers[layer]:
+            if touches(rect(line), box):
+                raise SystemExit(f"tile_abstract: an obstruction still touches the pin at {layer} {box}")
+    return layers, cut, clipped
 
 
 def write(path, head, master, layers, order):
@@ -85,13 +157,14 @@ def main():
         raise SystemExit("tile_abstract: no M6 supply pins")
     wires = [line for line in exact_layers.get("M6", []) if rect(line) not in supplies]
     straps = len(exact_layers.get("M6", [])) - len(wires)
-    layers = dict(bloated_layers)
+    layers, cut, clipped = open_pin_band(head, bloated_layers, exact_layers)
     layers["M6"] = wires
     write(output, head, master, layers, order)
 
     twin_head = head.replace(f"MACRO {master}\n", f"MACRO {master}_grt\n", 1)
     layers["M6"] = []
     write(grt_output, twin_head, f"{master}_grt", layers, order)
+    print(f"tile_abstract: M1-M5 exact above y = {cut:.3f} um, {clipped} wires cut back from their pins")
     print(f"tile_abstract: {len(wires)} M6 obstructions of the tile's own wires, {straps} supply straps left as pins")
 
 

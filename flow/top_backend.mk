@@ -1,7 +1,7 @@
 # top back end: clock tree, routing, final database and GDS
 
-# Every back-end stage runs OpenROAD on six threads, so that repeated runs give the same database.
-TOP_BACKEND_THREADS := 6
+# Every back-end stage runs OpenROAD on eight threads, so that repeated runs give the same database.
+TOP_BACKEND_THREADS := 8
 TOP_WORK := $(FLOW_WORK)/sfu_top
 TOP_TILE_WORK := $(FLOW_WORK)/sfu_tile
 TOP_KIT := $(FLOW_HOME)/platforms/asap7

@@ -20,10 +20,11 @@ proc add_cell {master_name name x y} {
   return $inst
 }
 
-# Put a buffer between an input net and a new output net.
+# Put a buffer between an input net and a new output net, named apart from the buffer: a netlist where a net and an
+# instance share a name is refused by some simulators.
 proc add_buffer {master_name name x y input_net} {
   set inst [add_cell $master_name $name $x $y]
-  set net [odb::dbNet_create [ord::get_db_block] $name]
+  set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
   [$inst findITerm A] connect $input_net
   [$inst findITerm Y] connect $net
   return [list $inst $net]
