@@ -151,16 +151,80 @@ Detailed route
 
 The first detailed route ran on six threads with a limit of 24 iterations. Pin access took 12 minutes, and after
 80 minutes in the first iteration its log, which OpenROAD writes in blocks of 4 kB, still showed only the first
-10%. Stack samples showed most threads initializing their workers' costs for fixed objects and connected shapes. At
-that rate the run could not have ended in time for sign-off, so it was stopped and restarted for one iteration on
-fourteen threads (``flow/top_detail_route.tcl``). Pin access then took 7 minutes, and the first iteration had not
-ended 95 minutes later, when the run was stopped with the session. The top has no routed database yet.
+10%. Stack samples showed most threads initializing their workers' costs for fixed objects and connected shapes. It
+was stopped and restarted for one iteration on fourteen threads; that iteration had not ended 95 minutes later
+(137 minutes in all), when the run was stopped with the session.
 
-A likely cause, not yet tested: the tile's abstract blocks M3 and M5 up to its pin edge, so the obstruction covers
-every tile pin on its own layer (``disp_data[0]`` on M3 at y = 67.64 to 68.04 um, under an M3 obstruction up to
-68.04 um). Each of the roughly 5,000 connections to a tile pin may then end on an obstruction. The next step is an
-abstract that leaves the pin edge open on M3 and M5, with the tile's exact shapes there, and a timed detailed route
-of a small part of the top before the whole.
+The tile's abstract blocked M1 to M5 up to its north edge, so an obstruction covered every tile pin on its own layer
+(``disp_data[0]`` on M3 at y = 67.64 to 68.04 um, under an M3 obstruction up to 68.04 um), and a wire that reached a
+pin could not end legally. Probes of the first iteration on six threads, from the same global-route database with
+the tiles swapped for a changed copy of the abstract, printed the router's progress (``stdbuf -oL``):
+
+.. list-table:: First detailed-route iteration, six threads, elapsed time at each tenth of the workers
+   :header-rows: 1
+   :widths: 46 9 9 9 9 18
+
+   * - Tile abstract in the probe
+     - 10%
+     - 20%
+     - 30%
+     - 40%
+     - later
+   * - no obstructions at all
+     - 2:27
+     - 10:36
+     - 11:55
+     -
+     - stopped at 16 min
+   * - M1 to M5 cut back to y = 67.0 um, nothing above
+     - 2:59
+     - 12:14
+     - 13:46
+     - 29:15
+     - stopped
+   * - M1 to M5 cut back, exact shapes above, pins clear
+     - 2:38
+     - 10:57
+     - 11:54
+     - 22:30
+     - 80% at 57:31, 26,832 violations; stopped
+
+The covered pins had held a run on fourteen threads in this iteration for over two hours; with the pins clear the
+iteration advances at the pace of an abstract without obstructions. ``flow/tile_abstract.py`` now writes the last
+form: below 1.04 um from the north edge M1 to M5 stay bloated, above it they are the tile's exact shapes, and each of
+the 618 tile wires that join a pin from inside is cut back 36 nm short of it, so that no obstruction touches a pin.
+The script stops if any obstruction still touches a pin.
+
+The top was rebuilt from its floorplan with the new abstract on eight threads. The clock-tree stage gave the same
+figures as before (-12.4 ps setup at SS, +8.8 ps hold at FF, 573 s). The global-route stage (1,893 s) ended with hold
+met but four setup misses at SS:
+
+.. code-block:: text
+
+   timing: after global route repair
+   timing: slow setup wns -75.8 ps tns -134.8 ps, hold wns 11.1 ps tns 0.0 ps
+   timing: fast setup wns 95.1 ps tns 0.0 ps, hold wns 9.2 ps tns 0.0 ps
+
+All four are ``scan_in[28]`` to ``scan_in[31]`` into ``u_tile7`` in the func mode: 330 um of wire from the west edge,
+156 um of it on M2 in the global route, with about 1 ns of slew at the tile pin (1,080.5 ps for ``scan_in[3]``). The
+tile's Liberty gives its input pins no slew limit, so repair sees no violation on these nets; the input buffer's own
+pin is at 14 ps.
+
+Detailed routing (``flow/top_detail_route.tcl``) now writes the database after each iteration
+(``drt_iterN.odb``), so that a run can be judged and cut while it goes on. On fourteen threads pin access took 3 min
+31 s, the first iteration 62 minutes (38,147 violations) and the second, which also reroutes the whole die, 80
+minutes (12,117 violations). The run was then stopped, to leave the session time for the finish, GDS and sign-off,
+and the snapshot of the second iteration became the routed database: the stage's limit is set to stop after that
+iteration (``-droute_end_iter 1``), and the stage's remaining steps (antenna check, database) were run on the snapshot
+(no antenna violations; ASAP7 has no antenna rules). The third full iteration and the repair iterations that follow
+it were not run.
+
+An ECO was tried on the first iteration's snapshot (a script not in the flow): extracted, the snapshot read
+-52.4 ps setup at SS (tns -89.5 ps) and -13.0 ps hold at FF (tns -85.7 ps). With a 320 ps slew limit set on every pin,
+tile and SRAM pins included, ``repair_design`` on the extracted wires found 816 nets over it and inserted 1,213
+buffers; legalization moved 395 more cells, and 2,752 nets changed. The incremental global route of those nets, in a
+fresh session on one thread, was still maze-routing after 25 minutes and was stopped. The ECO is not part of the
+flow; the slew misses that it found stand in ``signoff/pending``.
 
 Netlist names
 -------------
