@@ -73,6 +73,7 @@ plusargs (``test=NAME``) and run in every ``signoff run --only bench``.
      - Global route of the placed top with no overflow: 1,562 nets against 4,163 tracks at the cut west of lane 0's
        SRAM (``flow/spine_route.tcl``), with the SRAMs at the centre. With them near the ends, the top's global route
        after the clock tree converged with no overflow (``runs/records/top_route.rst``); ``make check-floorplan``.
+       Detailed routing then left its violations in the spine's centre after two iterations, not at the SRAMs.
    * - R8
      - In sustained traffic core 0 drops ``res_ready``. Its results reach the heads of shared result buffers and block
        the other cores' results behind them, and about 16 cycles later the stall freezes all eight cores.

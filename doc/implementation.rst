@@ -270,8 +270,10 @@ tiles on M6 and M7. In the band, each tile wire that joins a pin from inside sto
 obstruction touches a pin; an obstruction over the pins left the top's detailed router no legal end on them. The global router halves the capacity of the layer above a block's obstruction, which would take
 M7 over the tiles from the core ports, so the global-route stage swaps the tiles for a twin without M6 obstructions
 and back again before timing repair. Signals route on M2 to M7 with a quarter of every layer's tracks kept in
-reserve. Detailed routing runs one iteration on fourteen threads, and that iteration has not yet ended on the top.
+reserve. Detailed routing runs on fourteen threads and writes the database after each iteration. Its first two
+iterations, which reroute the whole die, took 62 and 80 minutes and left 12,117 violations; the stage stops there,
+so the top's routing is not clean (see ``signoff/pending``).
 
 The first pass ended after the clock tree with a global route that overflowed
-(``runs/records/top_backend_first.rst``). ``runs/records/top_route.rst`` gives the causes, the fixes and the state
-of detailed routing.
+(``runs/records/top_backend_first.rst``). ``runs/records/top_route.rst`` gives the causes, the fixes, the tile
+abstract's pin band and the state of detailed routing.

@@ -220,12 +220,17 @@ line in ``build/checks/summary.txt``. Each fails when a file is missing.
 
 On the tile's final files reset-sim passed from X and zero starts (24 s), scan-sim shifted all four chains through the
 1,873 flip-flops (67 s), and the SLVT share is 0.23%. ``floorplan-final`` fails on the tile at 64.5% utilization
-against the band of 55% to 63% around the specification's 60%. The top has no final files yet, so flat timing, the
-skew across the hierarchy, the power ratio and the top's final-netlist checks have not run.
+against the band of 55% to 63% around the specification's 60%. On the final files of both levels, after the top's
+detailed routing stopped at its second iteration (``make own-checks THREADS=4``, ``runs/records/top_route.rst``):
+flat timing fails (func setup -203.4 ps at SS on 10 endpoints behind the long ``scan_in`` wires, hold -7.4 ps at FF
+on 11 endpoints) and so does the skew across the hierarchy at SS (116.9 ps against 100; 57.9 ps at FF); the power
+ratio passes at 11.97% (idle 13.34 mW, workload 111.46 mW; 4.24% for the standard cells alone); on the top,
+``floorplan-final`` passes (channels 8.1 um), reset-sim passes from X and zero, scan-sim shifts all nine chains
+through 9,259 flip-flops, and the SLVT share is 0.11%.
 
 Gate-level simulation
 ---------------------
 
 Sign-off's gatesim runs every bench run on the synthesized and the final netlist, from three random starts and from all
-ones. The tile passes on both netlists. The synthesized top passes all twelve runs, and its final netlist does not
-exist yet.
+ones. The tile passes on both netlists. The top passes all twelve runs on its synthesized netlist and, in the
+top's sign-off run after detailed routing, on its final netlist.

@@ -83,6 +83,15 @@ cell area leaves out fill. Empty cells were not measured at that stage.
      - 0
      -
      - 63,934
+   * - :doc:`records/top_route` (pin band)
+     - sfu_top
+     - GDS after 2 detailed-route iterations, sign-off not clean
+     - -54.4
+     - -94.9
+     - -7.4
+     - 0
+     - 12,117
+     - 63,945
 
 Runs without layout figures: :doc:`records/tile_gatesim_first` (the tile's first gate-level bench, failed on RTL
 assertions judged before reset).
@@ -91,9 +100,12 @@ The first back-end pass of the tile reached global routing with no overflow, and
 was lost at filler placement. The second run routed it to GDS, and the tile's whole sign-off run passed. The top's
 first back-end pass built its clock tree, but its global route overflowed and was stopped. With the tile abstract
 showing the tile's own M6 wires, the chains reordered along the tree and the SRAMs moved near the spine's ends, the
-top's global route converged with no overflow.
+top's global route converged with no overflow. With the tile's pins clear of its abstract's obstructions, the top's
+detailed routing advanced, and after two iterations (2 h 22 min on fourteen threads, 12,117 violations left) the top
+was finished, extracted, streamed and run through sign-off, which it does not pass.
 
 The picture ``sfu_tile_place.png`` shows the tile of the first placement run with its units in colour, and
 ``sfu_top_place.png`` the top placed for ``records/top_route``: the eight tile outlines, the four SRAMs near the
 spine's ends, the AXI4-Lite slave at the west end and the top's units in colour (``make images``). ``sfu_tile_route.png`` shows the routed tile's wires on M2 to M6 (``make route-images``),
-with its pin edge at the top. The top has no routed picture yet.
+with its pin edge at the top. ``sfu_top_route.png`` shows the routed top's own wires and straps over the eight tile
+outlines: the spine's wiring in the middle and the core ports' nets crossing the inner tile columns on M6 and M7.

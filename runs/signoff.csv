@@ -20,3 +20,25 @@ sfu_tile,setup_slack_ns,0.030626
 sfu_tile,synth_cells,27979
 sfu_tile,timed_endpoints,7426
 sfu_tile,wire_length_um,152281
+sfu_top,bench_cycles,5568
+sfu_top,bench_div_latency,23
+sfu_top,bench_hold_other_results_per_cycle,4
+sfu_top,bench_recip_latency,17
+sfu_top,bench_results_per_cycle,4
+sfu_top,bench_stall_reads_set,4
+sfu_top,bench_window_end_ns,6750
+sfu_top,bench_window_start_ns,5470
+sfu_top,bench_worst_wait_cycles,73
+sfu_top,cell_area_um2,7124.01
+sfu_top,core_area_um2,86729.2
+sfu_top,die_area_um2,91871.3
+sfu_top,excepted_endpoints,8
+sfu_top,exceptions,6
+sfu_top,hold_slack_ns,-0.007399
+sfu_top,max_delays_ns,3.75
+sfu_top,period_ns,1.25
+sfu_top,power_mw,46.8823
+sfu_top,setup_slack_ns,-0.051541
+sfu_top,synth_cells,31194
+sfu_top,timed_endpoints,47852
+sfu_top,wire_length_um,923489

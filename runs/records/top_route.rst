@@ -2,8 +2,10 @@ Top routed
 ==========
 
 The first pass left the top at its clock tree with a global route that did not converge
-(``runs/records/top_backend_first.rst``). Three causes were found in the congestion reports and fixed, and the top
-was then routed, finished and streamed on six threads.
+(``runs/records/top_backend_first.rst``). Three causes were found in the congestion reports and fixed, and the global
+route converged. Detailed routing then stalled on the tile's pins under the abstract's obstructions; with the pins
+cleared, the top was routed for two iterations, finished, extracted, streamed and run through sign-off, which it does
+not pass (last sections).
 
 Tile abstract
 -------------
@@ -231,5 +233,77 @@ Netlist names
 
 A netlist written from the global-route database for the scan check stopped Icarus on 835 names: the clock-tree
 stage names each buffer that it adds and the buffer's output net alike, and Verilog cannot declare both in one scope.
-Sign-off's netlist checks would have stopped on the final netlist in the same way. The finish stage now renames each
-such net to NAME_net before it writes the database, DEF and netlist.
+Sign-off's netlist checks would have stopped on the final netlist in the same way. The finish stage renames each
+such net to NAME_net before it writes the database, DEF and netlist, and the clock-tree stage now names its buffers'
+output nets NAME_net itself, so the rebuilt top's finish renamed none.
+
+Finish and sign-off
+-------------------
+
+The finish stage (fill, netlist, extraction) on the routed database gave, with the extracted wires:
+
+.. code-block:: text
+
+   timing: after detailed route, extracted
+   timing: slow setup wns -54.4 ps tns -94.9 ps, hold wns 10.2 ps tns 0.0 ps
+   timing: fast setup wns 115.9 ps tns 0.0 ps, hold wns -7.4 ps tns -40.9 ps
+
+``signoff run signoff/sfu_top.toml -j 8`` on the top's GDS, database and final netlist took 66 minutes, most of it in
+drc (3,982 s). Its first run also failed every check whose pending row no longer had a miss under it, and found two
+configuration gaps (the AXI slave's constant response bit and unread write strobes, which the interface chapter
+states, had no ``[[allow]]`` entry; a crossing entry for the shift mode matched nothing, since sign-off does not search
+that mode). After those were corrected, the run was repeated. The open items, with the figures of
+the runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Check
+     - Result
+   * - routing
+     - 11,285 router violations in 34 of 38 items (Lef58EolKeepOut on M5 3,930 and on M2 2,217 the largest), mostly in
+       the spine's centre; wire length 923,489 um
+   * - lvs
+     - 519 shorts in the traced GDS, VDD to VSS among them, at the routing violations
+   * - drc
+     - 925 markers in 14 rules on the 190 of 946 windows that sign-off draws (M4.S.2 300, M4.AUX.3 224, M4.S.1 206,
+       V4.S.1-2-3 116 the largest); 114,771 markers in 19 rules that stock blocks break too are not judged
+   * - slack
+     - setup -51.5 ps (func, SS) on the four ``scan_in`` paths into ``u_tile7``; hold -7.4 ps (FF, both modes) on 11
+       endpoints
+   * - electrical
+     - 594 pins over the 320 ps slew limit at SS (26 at TT, 15 at FF), worst 485 ps at ``output3333/A``
+   * - clocks
+     - clock-pin slew at TT 81.6 ps against 60 on 31 of 9,259 top flip-flops; skew and port skew pass (94.7 ps and
+       36.6 ps)
+
+Passed: placement (39,927 cells, 73.7%), macros, grid, antenna (no rules in the kit), power (46.88 mW, of which the
+tiles and SRAMs 39.29 mW), ir (1.585% drop against 2%), corners, parasitics, structure and crossings (after the
+correction), equiv, rtl, gatesim on the final netlist, bench, coverage, mutants, design, constrained, sdc, size and
+goals.
+
+The project's own checks on the final files of both levels (``make own-checks THREADS=4``, 2 of 6 failed):
+
+.. code-block:: text
+
+   flat-timing: FAIL (func setup WNS -203.4 TNS -756.5 ps, func hold WNS -7.4 TNS -40.9 ps, shift setup WNS 1076.1
+                TNS 0.0 ps, shift hold WNS -7.4 TNS -40.9 ps, skew slow 116.9/108.7 ps (latest/earliest), skew fast
+                57.9/51.9 ps (latest/earliest); 3 of 4 sessions failed)
+   power-ratio: PASS (idle 13.343 mW / workload 111.455 mW = 11.97%, standard cells alone 4.24%, limit 15%)
+   floorplan-final: FAIL (sfu_tile, utilization 64.5%, 1 failures)
+   floorplan-final: PASS (sfu_top, channels 8.1 to 8.1 um)
+   reset-sim: PASS (4 runs: netlist sfu_tile x, netlist sfu_tile zero, netlist sfu_top x, netlist sfu_top zero)
+   scan-sim: PASS (sfu_tile 4 chains, 1873 of 1873 flip-flops; sfu_top 9 chains, 9259 of 9259 flip-flops)
+   slvt-share: PASS (sfu_tile 0.23%, sfu_top 0.11%, limit 35% for each level)
+
+Flat timing adds, to the top's four ``scan_in`` misses, the paths inside the tiles from those pins to the first scan
+flip-flop (-203.4 ps from ``scan_in[31]`` to ``u_tile7/u_capture/lane[26]``), and smaller ones into ``u_tile3`` and
+``u_tile6``. Skew at SS is 116.9 ps: after detailed routing the top's own flip-flops spread from 610.6 to 712.9 ps, where
+the placement estimate had 562 to 614 ps, since the first two iterations reroute the clock nets with detours; the
+tiles' registers arrive at 596.0 to 646.5 ps.
+
+What the misses call for, none of it done in this session: the third full detailed-route iteration and the repair
+iterations that follow; then an ECO on the routed database that sets a slew limit on the tile and SRAM pins, repairs
+slew and hold on the extracted wires and routes the changed nets (its first trial is above); and a check of the top's
+clock-pin slew and skew after that routing.

@@ -17,8 +17,9 @@ flow in `doc/implementation.rst`, the checks in `doc/verification.rst` and the d
 
 The RTL is frozen (see the specification's "RTL freeze" section). The tile, `sfu_tile`, is signed off:
 `signoff run signoff/sfu_tile.toml` gave **SIGNOFF PASS** on its routed GDS (27 checks passed, the rest not
-applicable), with its figures in `runs/signoff.csv`. The pool as a whole is **not signed off**: the top level's state is
-given below and every open item stands in `signoff/pending`. Each figure names the run that made it. Records are in
+applicable), with its figures in `runs/signoff.csv`. The pool as a whole is **not signed off**: the top level is routed
+and streamed to GDS, and its whole sign-off run is not clean (routing violations, shorts, DRC, timing and slew, see
+below); every open item stands in `signoff/pending`. Each figure names the run that made it. Records are in
 [runs/](runs/index.rst).
 
 | Target (specification) | Measured | State |
@@ -29,18 +30,18 @@ given below and every open item stands in `signoff/pending`. Each figure names t
 | Divide and square root correctly rounded | 0 misrounded of 36.1M inputs (`make model-check`) | met |
 | Reciprocal, rsqrt, exp2, log2 within 1 ulp | 0.500, 0.580, 0.622, 0.926 ulp worst (`make model-check`) | met |
 | Every result bit-exact to the model | 12 bench runs and 4 tile-test tables pass | met |
-| Bench on netlists from random starts | tile: synthesized and final netlists pass (sign-off gatesim) | met on the tile |
+| Bench on netlists from random starts | tile and top: synthesized and final netlists pass (sign-off gatesim) | met |
 | Coverage at least 90% of lines and branches | 100% (sign-off coverage, both levels, in CI) | met |
-| core_clk 800 MHz at SS, 0.63 V, 100 C, 5% OCV | tile +30.6 ps setup (SS), +6.6 ps hold (FF), extracted (sign-off slack) | met on the tile |
-| Static IR drop 1% tile, 2% top | tile passes (sign-off ir) | met on the tile |
-| DRC, LVS | tile passes (sign-off drc, lvs) | met on the tile |
+| core_clk 800 MHz at SS, 0.63 V, 100 C, 5% OCV | tile +30.6 ps setup (SS), +6.6 ps hold (FF), extracted (sign-off slack); top -51.5 ps setup (SS, 4 scan_in endpoints) and -7.4 ps hold (FF, 11 endpoints), extracted (sign-off slack); flat over both levels -203.4 ps setup (`make flat-timing`) | met on the tile; missed at the top |
+| Static IR drop 1% tile, 2% top | tile and top pass (sign-off ir) | met |
+| DRC, LVS | tile passes (sign-off drc, lvs); top: 925 DRC markers on 190 of 946 windows and 519 LVS shorts, from the unfinished detailed route | met on the tile; missed at the top |
 | Tile utilization 60% | 64.5% of the routed tile's core (`make floorplan-final`) | missed, in `signoff/pending` |
 | Channels between tiles at most 12 um | 8.1 um (`make check-floorplan`) | met |
-| SLVT at most 35% of each level's cells | tile 0.23% on the final netlist (`make slvt-share-final`), top 0.20% on its global-route netlist | met on the tile; top not final |
+| SLVT at most 35% of each level's cells | tile 0.23%, top 0.11% on the final netlists (`make slvt-share-final`) | met |
 | About 183,000 placed cells | 255,026 cells at synthesis (tile 27,979, top 31,194) | missed: 39% over, see `doc/implementation.rst` |
-| Skew within core_clk at most 100 ps across the hierarchy | not measured: needs the top's final files (`make flat-timing`); after the top's clock tree, an estimate from the tile views puts the top's flip-flops at 562 to 614 ps and the tiles' registers at 591 ps (SS) | open |
-| Idle power at most 15% of full load | not measured: needs the top's final files (`make power-ratio`) | open |
-| Top routed, GDS, signed off | the top's global route converges with no overflow, +8.4 ps setup (SS) and +8.5 ps hold (FF) after repair; detailed routing has not finished its first pass, so there is no routed top, GDS or sign-off run of it (see `runs/records/top_route.rst`) | open |
+| Skew within core_clk at most 100 ps across the hierarchy | 116.9 ps at SS, 57.9 ps at FF over 24,106 registers (`make flat-timing` on the final files) | missed at SS, in `signoff/pending` |
+| Idle power at most 15% of full load | 11.97% (idle 13.34 mW, workload 111.46 mW; `make power-ratio` on the final files) | met |
+| Top routed, GDS, signed off | routed to GDS; detailed routing stopped after its second iteration with 12,117 router violations; `signoff run` on the top is not clean: routing, LVS, DRC, slack, electrical and clocks are open (see `runs/records/top_route.rst`) | missed |
 
 ## Using the repository
 
