@@ -218,15 +218,17 @@ Detailed routing (``flow/top_detail_route.tcl``) now writes the database after e
 minutes (12,117 violations). The run was then stopped, to leave the session time for the finish, GDS and sign-off,
 and the snapshot of the second iteration became the routed database: the stage's limit is set to stop after that
 iteration (``-droute_end_iter 1``), and the stage's remaining steps (antenna check, database) were run on the snapshot
-(no antenna violations; ASAP7 has no antenna rules). The third full iteration and the repair iterations that follow
-it were not run.
+(no antenna violations; ASAP7 has no antenna rules). The stage has not been rerun from the committed script to
+show that it gives the same database; a run on fourteen threads is expected to, but that rests on the router's
+determinism at a fixed thread count, not on a comparison. The third full iteration and the repair iterations that
+follow it were not run.
 
-An ECO was tried on the first iteration's snapshot (a script not in the flow): extracted, the snapshot read
--52.4 ps setup at SS (tns -89.5 ps) and -13.0 ps hold at FF (tns -85.7 ps). With a 320 ps slew limit set on every pin,
-tile and SRAM pins included, ``repair_design`` on the extracted wires found 816 nets over it and inserted 1,213
-buffers; legalization moved 395 more cells, and 2,752 nets changed. The incremental global route of those nets, in a
-fresh session on one thread, was still maze-routing after 25 minutes and was stopped. The ECO is not part of the
-flow; the slew misses that it found stand in ``signoff/pending``.
+An ECO was tried on the first iteration's snapshot (``flow/top_eco.tcl``, which no make target runs): extracted, the
+snapshot read -52.4 ps setup at SS (tns -89.5 ps) and -13.0 ps hold at FF (tns -85.7 ps). With a 320 ps slew limit set
+on every pin, tile and SRAM pins included, ``repair_design`` on the extracted wires found 816 nets over it and
+inserted 1,213 buffers; legalization moved 395 more cells, and 2,752 nets changed. The incremental global route of
+those nets, in a fresh session on one thread, was still maze-routing after 25 minutes and was stopped. The ECO is not
+part of the flow; the slew misses that it found stand in ``signoff/pending``.
 
 Netlist names
 -------------
@@ -252,8 +254,9 @@ The finish stage (fill, netlist, extraction) on the routed database gave, with t
 drc (3,982 s). Its first run also failed every check whose pending row no longer had a miss under it, and found two
 configuration gaps (the AXI slave's constant response bit and unread write strobes, which the interface chapter
 states, had no ``[[allow]]`` entry; a crossing entry for the shift mode matched nothing, since sign-off does not search
-that mode). After those were corrected, the run was repeated. The open items, with the figures of
-the runs:
+that mode). After those were corrected, the run was repeated with ``--record`` (70 minutes, the same figures):
+``SIGNOFF OPEN sfu_top (not signed off): 23 passed; open: routing, drc, lvs, slack, clocks, electrical``. The open
+items:
 
 .. list-table::
    :header-rows: 1
@@ -263,7 +266,8 @@ the runs:
      - Result
    * - routing
      - 11,285 router violations in 34 of 38 items (Lef58EolKeepOut on M5 3,930 and on M2 2,217 the largest), mostly in
-       the spine's centre; wire length 923,489 um
+       the spine's centre between x = 160 and 330 um; the trace finds 1,113 shorts and no open net of 42,060; wire
+       length 923,489 um
    * - lvs
      - 519 shorts in the traced GDS, VDD to VSS among them, at the routing violations
    * - drc

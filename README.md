@@ -8,6 +8,8 @@ and an AXI4-Lite configuration port.
 
 ![Routed tile](runs/sfu_tile_route.png)
 
+![Routed top, its own wires and straps over the eight tile outlines; detailed routing stopped after two iterations](runs/sfu_top_route.png)
+
 The specification is in [doc/](doc/index.rst): the design and its floorplan in `doc/specification.rst`, the ports and
 registers in `doc/interface.rst`, the arithmetic in `doc/numerics.rst`, the constraints in `doc/constraints.rst`, the
 flow in `doc/implementation.rst`, the checks in `doc/verification.rst` and the design-review findings in
@@ -18,8 +20,8 @@ flow in `doc/implementation.rst`, the checks in `doc/verification.rst` and the d
 The RTL is frozen (see the specification's "RTL freeze" section). The tile, `sfu_tile`, is signed off:
 `signoff run signoff/sfu_tile.toml` gave **SIGNOFF PASS** on its routed GDS (27 checks passed, the rest not
 applicable), with its figures in `runs/signoff.csv`. The pool as a whole is **not signed off**: the top level is routed
-and streamed to GDS, and its whole sign-off run is not clean (routing violations, shorts, DRC, timing and slew, see
-below); every open item stands in `signoff/pending`. Each figure names the run that made it. Records are in
+and streamed to GDS, and its whole sign-off run ends SIGNOFF OPEN (routing violations, shorts, DRC, timing and slew,
+see below); every open item stands in `signoff/pending`. Each figure names the run that made it. Records are in
 [runs/](runs/index.rst).
 
 | Target (specification) | Measured | State |
@@ -41,7 +43,7 @@ below); every open item stands in `signoff/pending`. Each figure names the run t
 | About 183,000 placed cells | 255,026 cells at synthesis (tile 27,979, top 31,194) | missed: 39% over, see `doc/implementation.rst` |
 | Skew within core_clk at most 100 ps across the hierarchy | 116.9 ps at SS, 57.9 ps at FF over 24,106 registers (`make flat-timing` on the final files) | missed at SS, in `signoff/pending` |
 | Idle power at most 15% of full load | 11.97% (idle 13.34 mW, workload 111.46 mW; `make power-ratio` on the final files) | met |
-| Top routed, GDS, signed off | routed to GDS; detailed routing stopped after its second iteration with 12,117 router violations; `signoff run` on the top is not clean: routing, LVS, DRC, slack, electrical and clocks are open (see `runs/records/top_route.rst`) | missed |
+| Top routed, GDS, signed off | routed to GDS; detailed routing stopped after its second iteration with 12,117 router violations; `signoff run signoff/sfu_top.toml` gave **SIGNOFF OPEN** (23 checks passed; routing, DRC, LVS, slack, clocks and electrical open, each in `signoff/pending`; see `runs/records/top_route.rst`) | missed |
 
 ## Using the repository
 
