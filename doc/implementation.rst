@@ -107,16 +107,18 @@ Tile
    are now reordered along the built tree, as at the top, and the outline is widened so that the routed cells,
    about 4,050 um2 with taps, fill 60% of the core. The die keeps its height, so the top's spine and rows stay where
    they were. All pins sit on the north edge, the pin edge, on M3 and M5, in the order of the dispatch bus, with the
-   clock pin at the middle of the edge. The tile routes on M2 to M6 with the clock on M4 to M6, and leaves M7 free.
-   Its grid has M1 and M2 rails and M5 and M6 straps, with supply pins on M6.
+   clock pin at the middle of the edge. The tile routes on M2 to M5 with the clock on M4 and M5, and keeps M6 for
+   its straps, so that the top can cross it on M6 and M7. Its grid has M1 and M2 rails and M5 and M6 straps, with
+   supply pins on M6.
 
 Top
-   The die is 448.416 x 214.38 um (96,131 um2). The tiles sit in two rows of four with channels of 8.1 um, inside the specification's
-   12 um. The north row is placed mirrored (MX), so every pin edge faces the spine, which runs from y = 72.09 um to
-   142.29 um (70.2 um high). The four SRAMs stand upright near the spine's ends, 40 um in: lanes 0 and 1 at the west end,
+   The die is 436.266 x 225.18 um (98,238 um2). The tiles sit in two rows of four with channels of 4.05 um, inside the
+   specification's 12 um; the channels hold no cells and carry no wires, and the height that narrowing them saved
+   went to the spine. The north row is placed mirrored (MX), so every pin edge faces the spine, which runs from
+   y = 72.09 um to 153.09 um (81.0 um high). The four SRAMs stand upright near the spine's ends, 40 um in: lanes 0 and 1 at the west end,
    mirrored with their pins east, and lanes 2 and 3 at the east end with their pins west, each with a 2 um halo. The AXI4-Lite slave's cells
    are held in a region at the west end of the spine, next to its pins. Core pins 0 to 3 are on the north edge and 4 to 7
-   on the south edge on M7, over the two middle tiles of each row, at a pitch of 0.458 um. AXI4-Lite, clocks, resets and
+   on the south edge on M7, over the two middle tiles of each row, at a pitch of 0.449 um. AXI4-Lite, clocks, resets and
    scan are on the west edge on M4 and M6, at the spine. The top routes on M2 to M7, with M7 straps over the tiles at a
    10.8 um pitch that land on the tiles' M6 pins, and M8 and M9 straps at 21.6 um.
 

@@ -84,9 +84,9 @@ expected, because the divider sits outside the pool.
 Outline and pins
 ----------------
 
-The die is 448.416 x 214.38 um. The tiles, 104.004 x 68.04 um each, sit in two rows of four with 8.1 um channels
+The die is 436.266 x 225.18 um. The tiles, 104.004 x 68.04 um each, sit in two rows of four with 4.05 um channels
 between them and 4.05 um from the die edge. The north row is mirrored, so that every tile faces the spine between the
-rows, which is 70.2 um high and runs from y = 72.09 um to 142.29 um. The spine holds the top's logic and the four
+rows, which is 81.0 um high and runs from y = 72.09 um to 153.09 um. The spine holds the top's logic and the four
 SRAMs, two near each end.
 
 .. list-table:: Pins by interface
@@ -100,7 +100,7 @@ SRAMs, two near each end.
    * - ``core0_*`` to ``core3_*``
      - north
      - M7
-     - x = 116.4 to 332.0 um, over the two middle tiles, at a pitch of 0.458 um
+     - x = 112.3 to 323.9 um, over the two middle tiles, at a pitch of 0.449 um
    * - ``core4_*`` to ``core7_*``
      - south
      - M7
@@ -108,16 +108,16 @@ SRAMs, two near each end.
    * - ``core_clk``
      - west
      - M6
-     - y = 107.19 um, the middle of the spine
+     - y = 112.59 um, the middle of the spine
    * - ``cfg_clk``, ``cfg_rst_n``, ``axi_*``, ``scan_cfg_in``, ``scan_cfg_out``, ``scan_in[0:15]``,
        ``scan_out[0:15]``
      - west
      - M4, M6
-     - north of ``core_clk`` in this order, up to about y = 140.3 um
+     - north of ``core_clk`` in this order, up to about y = 151.1 um
    * - ``core_rst_n``, ``scan_en``, ``scan_in[32:39]``, ``scan_out[32:39]``, ``scan_in[16:31]``, ``scan_out[16:31]``
      - west
      - M4, M6
-     - south of ``core_clk`` in this order, down to about y = 95.5 um
+     - south of ``core_clk`` in this order, down to about y = 99.0 um
    * - ``VDD``, ``VSS``
      - above the die
      - M9, M8
@@ -125,8 +125,8 @@ SRAMs, two near each end.
 
 Each core's 118 pins lie together, from west to east in the order ``req_valid``, ``req_data[0]`` to
 ``req_data[71]``, ``req_ready``, ``res_valid``, ``res_data[0]`` to ``res_data[41]``, ``res_ready``. Cores 0 and 4 take
-x = 116.4 to 169.9 um, cores 1 and 5 x = 170.4 to 224.0 um, cores 2 and 6 x = 224.5 to 278.0 um, and cores 3 and 7
-x = 278.5 to 332.0 um. On the west edge the pins alternate between M4 and M6 at a pitch of 0.233 um. Every signal pin
+x = 112.3 to 164.9 um, cores 1 and 5 x = 165.3 to 217.9 um, cores 2 and 6 x = 218.4 to 270.9 um, and cores 3 and 7
+x = 271.4 to 323.9 um. On the west edge the pins alternate between M4 and M6 at a pitch of 0.271 um. Every signal pin
 is 0.4 um long, at the width of its layer's wire. These positions come from the floorplan script, and the abstract
 gives them exactly.
 
@@ -148,7 +148,7 @@ obstruction, and then finds no legal way onto a pin.
 Supplies and bumps
 ------------------
 
-VDD and VSS reach the partition on M9 straps that run the full height of the core, from y = 4.041 um to 210.339 um.
+VDD and VSS reach the partition on M9 straps that run the full height of the core, from y = 4.041 um to 221.139 um.
 Each strap is 1.6 um wide, and each rail has one every 21.6 um, VSS centred at 8.05 um and VDD at 11.25 um from the
 west edge. M8 straps run east-west at the same pitch, VSS centred at 8.05 um and VDD at 11.25 um from the south edge.
 The abstract gives both layers' straps as the pins of their rail.
@@ -175,8 +175,8 @@ Static IR-drop analysis takes these points as its sources (``flow/bumps.py`` wri
 
 The specification's static drop limit of 3% per rail is shared out as 1% inside each tile, fed at its own M6 pins,
 and 2% in the top, fed at these bumps. The SRAMs count 3 mW each. The pattern keeps the ten columns that were laid out
-for the earlier die of 428.5 um, so on the 448.4 um die the last columns stand 27 um (VDD) and 52 um (VSS) from the
-east edge, against 7 um and 32 um before. The top's drop with this pattern is open until sign-off has run on the
+for an earlier die of 428.5 um, so on the 436.3 um die the last columns stand 14.6 um (VDD) and 39.4 um (VSS) from
+the east edge. The top's drop with this pattern is open until sign-off has run on the
 rebuilt top.
 
 Clocks

@@ -146,10 +146,10 @@ outside the root gate.
 Floorplan
 ---------
 
-The die is 448.4 x 214.4 um (96,131 um2), long side east-west. The tiles sit in two rows of four with channels of
-8.1 um between them. The north row is mirrored (MX), so that every tile's pin edge faces the spine between the rows.
+The die is 436.3 x 225.2 um (98,238 um2), long side east-west (1.94:1). The tiles sit in two rows of four with channels
+of 4.05 um between them. The north row is mirrored (MX), so that every tile's pin edge faces the spine between the rows.
 Each tile is 104.0 x 68.0 um (7,076 um2), sized so that the routed tile fills 60% of its core (the plan's 84 x 54 um
-held 21,000 cells, and the tile has 28,000). The spine, 70.2 um high, holds the top's logic and the four SRAMs upright near its ends, 40 um in from them: lanes 0 and
+held 21,000 cells, and the tile has 28,000). The spine, 81.0 um high, holds the top's logic and the four SRAMs upright near its ends, 40 um in from them: lanes 0 and
 1 at the west end (mirrored, pins east) and lanes 2 and 3 at the east end (pins west). The request network, assignment,
 dispatch register, output buffers and core result queues sit between the two pairs, and the AXI4-Lite slave at the
 west end of the spine, beyond lane 0.
@@ -171,7 +171,10 @@ Spine routing
    over them. Placed at the centre, they stood where most of the top's east-west wires cross: the routed top needed
    about 2,000 tracks there, twice the 960 wires first counted, since the top's own logic spreads on both sides, and
    the global route overflowed at the SRAM columns (``runs/records/top_route.rst``). Near the ends, fewer than 400 wires
-   cross the SRAM columns.
+   cross the SRAM columns. At the centre about 2,600 wires cross, against about 3,850 tracks on M2, M4 and M6 in a
+   spine of 70.2 um. The channels between tiles hold no cells and carry no wires, so they were narrowed from 8.1 to
+   4.05 um and the height gained within the outline's goal went to the spine: 81.0 um, about 4,450 tracks
+   (``runs/records/top_closure.rst``).
 
 Budgets
 -------

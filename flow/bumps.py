@@ -4,10 +4,12 @@
 import sys
 
 # M9 straps of flow/top_pdn.tcl: pitch 21.6 um, VSS centres from 8.05 um, VDD centres from 11.25 um, 1.6 um wide,
-# running north to south from 4.041 to 210.339 um.
+# running north to south over the core, from 4.041 um to 4.041 um below the die's north edge (flow/sfu_top.tcl:
+# 2 x 68.04 um of tiles, a spine of 81.0 um and margins of 4.05 um).
+DIE_HEIGHT = 2 * 68.04 + 81.0 + 2 * 4.05
 STRAP_PITCH = 21.6
 FIRST_STRAP = {"VSS": 8.05, "VDD": 11.25}
-STRAP_TOP = 210.339
+STRAP_TOP = round(DIE_HEIGHT - 4.041, 3)
 STRAP_BOTTOM = 4.041
 
 # Each rail's bumps sit on its own straps, 43.2 um apart both ways, and the VSS array is offset by half a pitch in

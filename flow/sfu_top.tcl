@@ -10,11 +10,15 @@ set macro_libs [dict create \
   fast [list $platform/lib/NLDM/fakeram_256x64.lib $tile_views/sfu_tile_fast.lib]]
 
 # floorplan: two rows of four tiles around the spine
+# The spine carries every east-west wire of the top: about 2,600 cross its centre, against about 3,850 tracks on M2,
+# M4 and M6 at a height of 70.2 um. The channels between tiles carry no wires and hold no cells, so they are narrowed
+# from 8.1 to 4.05 um, and the height saved within the outline's goal of 99,000 um2 goes to the spine (81.0 um, 300
+# rows, about 4,450 tracks).
 set tile_width 104.004
 set tile_height 68.04
 set tile_columns 4
-set channel_width 8.1
-set spine_height 70.2
+set channel_width 4.05
+set spine_height 81.0
 set die_margin 4.05
 set die_width [expr {$tile_columns * $tile_width + ($tile_columns - 1) * $channel_width + 2 * $die_margin}]
 set die_height [expr {2 * $tile_height + $spine_height + 2 * $die_margin}]

@@ -404,3 +404,72 @@ What was not checked
 The own checks on final files of either level, flat
 timing across the hierarchy, the power ratio and the hand-off views of the rebuilt pool were not run. The hand-off
 scripts were tried on copies of the previous build's files only.
+
+Spine of 81 um
+--------------
+
+The spine of 70.2 um could not carry the top's east-west wires at any reserve that the global route converged at
+quickly: about 2,600 wires cross its centre, against about 3,850 tracks on M2, M4 and M6 there before any reserve.
+The channels between the tiles hold no cells and carry no wires (the core ports' nets cross the tile rows on M7), so
+they were narrowed from 8.1 to 4.05 um, and the height that this saved within the outline's goal of 99,000 um2 went to
+the spine: 81.0 um (300 rows), about 4,450 tracks at the centre, 15% more. The die is now 436.266 x 225.18 um
+(98,238 um2, 1.94:1), and the bump pattern is unchanged (``flow/bumps.py`` gives the same points).
+
+.. code-block:: text
+
+   floorplan: die 436.266 x 225.180 um, spine 72.090 to 153.090 um
+   pins: 472 core pins on the north edge at a pitch of 0.449 um
+   timing: after detailed placement
+   wns max -33.44
+   Design area 66873 um^2 72% utilization.
+   timing: after clock tree repair
+   timing: slow setup wns -56.0 ps tns -619.3 ps, hold wns 10.3 ps tns 0.0 ps
+   timing: fast setup wns 132.0 ps tns 0.0 ps, hold wns 7.6 ps tns 0.0 ps
+   clock: 1925 nets at double spacing
+
+Full global routes on this floorplan (probes on four threads with the stage's pin access; the router's report gives no
+overflow until it ends):
+
+.. list-table:: Global routes on the 81 um spine
+   :header-rows: 1
+   :widths: 26 26 24 24
+
+   * - Database
+     - Reserve (M2 to M4, M5 and M6, M7)
+     - Result
+     - Wire length
+   * - placed
+     - 0.5, 0.4, 0.1
+     - converged, 19 extra iterations, 37 min
+     - 1,201,506 um
+   * - placed
+     - 0.4, 0.3, 0.1
+     - converged, 4 extra iterations, 2 min 12 s
+     - 1,089,244 um
+   * - after the tree (the stage)
+     - 0.4, 0.3, 0.1
+     - still iterating after 78 min (at least 15 extra iterations), stopped
+     -
+   * - after the tree, constraints read
+     - 0.4, 0.3, 0.1
+     - 13 extra iterations in 28 min, stopped; the same with the clock nets' non-default rules taken off, and with
+       the clock allowed on M2 to M7
+     -
+   * - after the tree, constraints read
+     - 0.3, 0.25, 0.1
+     - converged, 10 extra iterations, 10 min 48 s
+     - 1,321,888 um
+   * - after the tree, constraints read
+     - 0.25 on every layer
+     - 9 extra iterations in 20 min, stopped
+     -
+
+The database after the tree is harder to route than the placed one: its clock-tree stage adds 5,400 cells (41,985
+against 36,569), 2,765 of them hold buffers on 1,653 endpoints, and the converged route put 471,003 units of demand on
+M2 against 336,965 on the placed top. The reserve that the first detailed-route iteration had suggested (half of M2 to
+M4) had been read from violations that the later iterations repair; the stage now keeps 30% of M2 to M4, 25% of M5
+and M6 and 10% of M7.
+
+The clock-tree stage hung one flip-flop (``g_queue[0].u_queue/write_select[10]``) on an upper level's net beside six
+leaf buffers, where it saw 100 ps of clock slew at SS. The global-route stage now gives each such group of flip-flops
+a buffer of its own before routing (one group in this build).
