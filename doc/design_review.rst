@@ -107,7 +107,7 @@ plusargs (``test=NAME``) and run in every ``signoff run --only bench``.
        cells would have to average 0.091 um2, while comparable ASAP7 blocks need about 0.12.
      - medium
      - The tile is sized so that the routed tile fills 60% of its core, 104.004 x 68.04 um, and the die follows at
-       448.4 x 214.4 um. The first outline, 99.036 x 68.04 um from the first synthesis, ended at 64.5% once the tree
+       436.3 x 225.2 um with a spine of 81.0 um and channels of 4.05 um. The first outline, 99.036 x 68.04 um from the first synthesis, ended at 64.5% once the tree
        and 1,372 hold buffers were in; the chains are now reordered along the tile's tree.
      - ``make check-floorplan``: the placed tile at 57.7%. ``make floorplan-final`` on the routed tile of the
        session's first rebuild: 60.3% (``runs/records/top_closure.rst``).

@@ -278,12 +278,16 @@ the tile up to 1.04 um from its north edge and shows the tile's exact M1 to M5 s
 signal pins sit. In the band, each tile wire that joins a pin from inside stops 36 nm short of the pin, so that no
 obstruction touches a pin. The tile routes nothing but its supply straps on M6, so the abstract leaves M6 open, and
 the top crosses the tiles on M6 between the straps and on M7. The global and detailed routers read the same abstract.
-The global route keeps half of M2 to M4, 40% of M5 and M6 and 10% of M7 in reserve. These figures come from setting
-the previous global route's usage against the detailed router's violations in the spine's centre, where M2 to M4
-above about half of their tracks failed and M6 at 45% routed (``runs/records/top_closure.rst``). Detailed routing runs
+The global route keeps 30% of M2 to M4, 25% of M5 and M6 and 10% of M7 in reserve. A reserve of half on M2 to M4
+had been read from the detailed router's violations after its first iteration on the 70.2 um spine, but those are the
+violations that its later iterations repair. On the 81 um spine that reserve converged on the placed top only after
+19 extra iterations (37 minutes); after the clock tree one of 40% had not converged in 78 minutes, and this one
+converged in eleven extra iterations (``runs/records/top_closure.rst``).
+After each repair the stage reroutes incrementally, routes the whole design again where overflow is left, and stops
+if any remains. Detailed routing runs
 on fourteen threads with no iteration limit and writes the database after each iteration.
 
-The ECO stage (``flow/top_eco.tcl``) works on the routed database. It extracts the routed wires, repairs slew,
+The ECO stage (``flow/eco.tcl``, ``6_4_eco`` on both levels) works on the routed database. It extracts the routed wires, repairs slew,
 capacitance, setup and hold at both corners, legalizes only the new and resized cells, reroutes the changed nets
 globally and in detail, and stops if the route ends with violations or the timing got worse.
 

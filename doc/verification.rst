@@ -201,7 +201,7 @@ Flow checks
    Some flow steps stop on their own findings. The floorplan check (``scripts/check_floorplan.tcl``) fails when the
    settings route above the limits' top layer (seen with the tile's signal layers raised to M7) or a chain ends more
    than 10 um east of its westmost flip-flop (seen on the first placement of the wider tile). The top's global-route
-   stage stops with the router's total overflow when any is left at the calibrated reserve, and when the router's
+   stage stops with the router's total overflow when any is left at its reserve after a full route, and when the router's
    report has no total line. The ECO stage stops without a database when the route ends with violations or a slack got
    worse (seen with a stand-in router that reported seven violations, and on a truncated database).
    ``scripts/signoff_verdict.tcl`` reads each level's verdict for ``make signoff`` and fails on anything but SIGNOFF

@@ -113,17 +113,19 @@ if {$overflow > 0} {
 estimate_parasitics -global_routing
 report_corner_timing "after global route"
 
-# Repair slew, capacitance and fanout on routed wires, and reroute what moved.
-global_route -start_incremental
+# Repair slew, capacitance and fanout on routed wires, and reroute what moved. The incremental route starts after the
+# repair: started ahead of it, every move of the repair reroutes its nets and updates pin access, and the setup repair
+# had not ended after 35 minutes.
 repair_design
+global_route -start_incremental
 reroute_repaired design
 
 # Repair setup and hold with routed parasitics, and reroute what moved.
 estimate_parasitics -global_routing
 report_corner_timing "after global route design repair"
-global_route -start_incremental
 repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+global_route -start_incremental
 reroute_repaired timing
 global_connect
 check_placement -verbose

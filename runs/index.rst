@@ -137,6 +137,15 @@ cell area leaves out fill. Empty cells were not measured at that stage.
      -
      -
      - 67,226
+   * - :doc:`records/top_closure` (81 um spine)
+     - sfu_top
+     - global route, converged; its timing repair not ended
+     - -175.3
+     - -42,909.0
+     -
+     - 0
+     -
+     -
 
 Runs without layout figures: :doc:`records/tile_gatesim_first` (the tile's first gate-level bench, failed on RTL
 assertions judged before reset).

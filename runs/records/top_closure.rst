@@ -473,3 +473,43 @@ and M6 and 10% of M7.
 The clock-tree stage hung one flip-flop (``g_queue[0].u_queue/write_select[10]``) on an upper level's net beside six
 leaf buffers, where it saw 100 ps of clock slew at SS. The global-route stage now gives each such group of flip-flops
 a buffer of its own before routing (one group in this build).
+
+Global-route stage on the 81 um spine
+-------------------------------------
+
+The stage (``flow/top_global_route.tcl``, eight threads) on the rebuilt clock tree:
+
+.. code-block:: text
+
+   clock: 1 flip-flops on clknet_3_5_0_clock_register_tap_net_regs moved behind a buffer of their own
+   Total          7533864       2055037           27.28%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1331724 um
+   global route: total overflow 0
+   timing: after global route
+   timing: slow setup wns -739.8 ps tns -179946.0 ps, hold wns -101.7 ps tns -28732.4 ps
+   timing: fast setup wns -200.3 ps tns -699.4 ps, hold wns -102.6 ps tns -22563.2 ps
+   [INFO RSZ-0038] Inserted 486 buffers in 321 nets.
+   global route: total overflow 49 after the design repair
+   global route: total overflow 0 after routing the whole design again
+   timing: after global route design repair
+   timing: slow setup wns -175.3 ps tns -42909.0 ps, hold wns -63.3 ps tns -7115.0 ps
+
+Routed wires cost the top 684 ps of setup against the clock-tree stage's placement estimate. A global route of the
+same database without the extra clock buffer (a probe) gave -287.7 ps before repair, on the AXI4-Lite window's read
+path from ``u_axi/window_lane[0]`` (cfg_clk) to ``u_window/read_data[29]``, where an AO33 gate drives a long wire
+(442.5 ps) between the SRAM lanes and the slave at the west end. Routes of the same congestion differ by hundreds of
+picoseconds on such wires, so the stage's repair, not the route, has to close them.
+
+Three faults of the stage were found on the way and fixed:
+
+- The incremental route after a repair ran without ``-allow_congestion`` and stopped the stage
+  (``GRT-0116 Global routing finished with congestion``) once the slew repair's 486 buffers left overflow. It now
+  allows congestion, reads the overflow, routes the whole design again where any is left (49 after the slew repair,
+  0 after the full route of 13 min) and stops only if overflow remains.
+- Started ahead of the timing repair, the incremental route made every move of the repair reroute its nets and
+  update pin access; the setup repair had not ended after 35 minutes and was stopped. The incremental route now
+  starts after each repair, as in the stock flow.
+- Even so, the setup repair on global-route parasitics reroutes its dirty nets at every update
+  (``est::EstimateParasitics::updateParasitics`` into ``grt::FastRouteCore::run`` in a stack sample), and each such
+  route scans every edge of this congested grid for overflow. The setup repair from -175.3 ps had run for over
+  20 minutes when this record was written, and detailed routing had not started.

@@ -24,12 +24,14 @@ The RTL is frozen (see the specification's "RTL freeze" section). The pool is **
   Setup +62.2 ps at SS, hold +1.8 ps at FF (extracted, 5% OCV), 0 router violations, DRC and LVS clean as sign-off
   judges them, 2.29 mW; figures in `runs/signoff.csv`. Its global route repairs setup with 80 ps in hand, so that the
   routed tile needs no ECO (the ECO stage found nothing to repair).
-- The top, `sfu_top`, was rebuilt on the new tile with a new placement (density 0.40, one site of padding), a global
-  route whose reserve is calibrated against the detailed router's violations, one tile abstract for both routers,
-  clock nets at double spacing and a 320 ps transition limit at every pin. Its placement reached -5.0 ps at SS and its clock tree
-  -55.9 ps after repair (+9.0 ps hold at FF). Its global route at the calibrated reserve had not converged after an
-  hour of maze routing when these figures were written, so detailed routing, the ECO, GDS and sign-off of the rebuilt
-  top have not run.
+- The top, `sfu_top`, was rebuilt on the signed-off tile's views with a taller spine: the empty channels between
+  tiles were narrowed from 8.1 to 4.05 um and the spine raised from 70.2 to 81.0 um (die 436.266 x 225.18 um,
+  98,238 um2), since about 2,600 wires cross the spine's centre. Placement reached -33.4 ps at SS and the clock tree
+  -56.0 ps after repair (+7.6 ps hold at FF). The global route after the tree converged with no overflow at a reserve
+  of 30% on M2 to M4, 25% on M5 and M6 and 10% on M7 (11 extra iterations, 1.33 M um of wire); at 40% on M2 to M4 it
+  was still iterating after 78 minutes. With routed wires the top stood at -739.8 ps at SS before repair and -175.3 ps
+  after the slew repair; the stage's timing repair, detailed routing, the ECO, GDS and sign-off of the rebuilt top
+  had not ended when these figures were written (`runs/records/top_closure.rst`).
 - The figures of the previous top (commit c6d951a: SIGNOFF OPEN with routing, DRC, LVS, slack, clocks and electrical
   open) stand in `signoff/pending`, marked as that build's, until the rebuilt top reaches sign-off.
 
@@ -53,10 +55,10 @@ Each figure below names the run that made it. Records are in [runs/](runs/index.
 | SLVT at most 35% of each level's cells | tile 0.23%, top 0.11% (previous build) | `make slvt-share-final` | met |
 | Skew within core_clk at most 100 ps across the hierarchy | 116.9 ps at SS, 57.9 ps at FF (previous build) | `make flat-timing` | missed, in `signoff/pending` |
 | Idle standard-cell power at most 15% of full load | 4.24% (idle 4.22 mW, full load 99.46 mW, TT); with the four SRAMs 11.97% (13.34 mW against 111.46 mW, an estimate) (previous build) | `make power-ratio` | met on the previous build |
-| Tile die at most 7,300 um2, top die at most 99,000 um2 (limits' goals) | 7,076 um2 and 96,131 um2 | floorplans of this commit | met |
-| Top routed, GDS, signed off | rebuilt top: global route at the calibrated reserve not converged; previous build: SIGNOFF OPEN | `runs/records/top_closure.rst`, `runs/records/top_route.rst` | missed |
+| Tile die at most 7,300 um2, top die at most 99,000 um2 (limits' goals) | 7,076 um2 and 98,238 um2 | floorplans of this commit | met |
+| Top routed, GDS, signed off | rebuilt top: global route converged, its repair and detailed route not ended; previous build: SIGNOFF OPEN | `runs/records/top_closure.rst`, `runs/records/top_route.rst` | missed |
 | About 255,000 cells, the estimate of 183,000 corrected from synthesis (specification, "Budgets") | 255,026 at synthesis (eight tiles of 27,979, top 31,194) | `make synth-tile synth-top` | estimate corrected, no function cut |
-| Channels between tiles at most 12 um | 8.1 um | `make check-floorplan` | met |
+| Channels between tiles at most 12 um | 4.0 to 4.1 um | `make check-floorplan` on this commit's placed top | met |
 
 ## Using the repository
 
