@@ -310,7 +310,8 @@ PASS against an OPEN report each failed it. The target's recipe, run with stand-
 ``signoff: failed: sfu_tile sfu_top own-checks``. ``make ci`` now runs its four parts one by one, counts them and
 fails if any failed; with a stand-in part that exits 1 it closed ``ci: 2 passed, 2 failed``. A clean clone of
 92a6aca with an empty HOME ran ``.ci/run``: ``ci: 4 passed, 0 failed``, exit 0, in about 21 minutes, a clean
-clone of f5500c7 the same in 1,335 s, and one of 999b056 the same in 1,127 s.
+clone of f5500c7 the same in 1,335 s, and one of 999b056 the same in 1,127 s, and one of eeb5e4f (the 81 um spine) the same in
+1,103 s.
 
 The top's global-route stage now stops with the router's total overflow when any is left at the calibrated reserve.
 Its parser stops too when the router's report has no total line.
@@ -513,3 +514,16 @@ Three faults of the stage were found on the way and fixed:
   (``est::EstimateParasitics::updateParasitics`` into ``grt::FastRouteCore::run`` in a stack sample), and each such
   route scans every edge of this congested grid for overflow. The setup repair from -175.3 ps had run for over
   20 minutes when this record was written, and detailed routing had not started.
+
+Rebuild on a new machine
+------------------------
+
+The build folder did not survive a change of machine, and the tile was rebuilt from the committed files into an empty
+build folder (``make gds-tile views-tile``, then ``make synth-top``). Every stage of the tile ran again, and each
+figure matched the signed-off build: 58% after global placement, 60% and 4,046 um2 after the tree (65 s), +77.4 ps
+setup at SS after the global route's repair (196 s), detailed routing in the same nine iterations with the same violation counts (10,696 down to 0) in
+1,093 s on an otherwise idle machine (2,887 s in the signed-off build), and after extraction +62.2 ps setup at
+SS and +5.5 ps hold at FF, with nothing for the ECO to repair (``flow: eco before: 0 slew and 0 capacitance
+violations``). The top's synthesis gave 31,194 cells with 9,259 flip-flops, as before. The top's placement and clock
+tree were started again on the new tile views; its global route, detailed route and sign-off did not run on this
+machine.
