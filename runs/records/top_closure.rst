@@ -521,9 +521,9 @@ Rebuild on a new machine
 The build folder did not survive a change of machine, and the tile was rebuilt from the committed files into an empty
 build folder (``make gds-tile views-tile``, then ``make synth-top``). Every stage of the tile ran again, and each
 figure matched the signed-off build: 58% after global placement, 60% and 4,046 um2 after the tree (65 s), +77.4 ps
-setup at SS after the global route's repair (196 s), detailed routing in the same nine iterations with the same violation counts (10,696 down to 0) in
-1,093 s on an otherwise idle machine (2,887 s in the signed-off build), and after extraction +62.2 ps setup at
-SS and +5.5 ps hold at FF, with nothing for the ECO to repair (``flow: eco before: 0 slew and 0 capacitance
+setup at SS after the global route's repair (196 s), detailed routing in the same nine iterations with the same
+violation counts (10,696 down to 0) in 1,093 s (2,887 s in the signed-off build), and after extraction +62.2 ps setup
+at SS and +5.5 ps hold at FF, with nothing for the ECO to repair (``flow: eco before: 0 slew and 0 capacitance
 violations``). The top's synthesis gave 31,194 cells with 9,259 flip-flops, as before. The top's placement and clock
 tree were started again on the new tile views; its global route, detailed route and sign-off did not run on this
 machine.
