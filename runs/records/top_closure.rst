@@ -524,6 +524,10 @@ figure matched the signed-off build: 58% after global placement, 60% and 4,046 u
 setup at SS after the global route's repair (196 s), detailed routing in the same nine iterations with the same
 violation counts (10,696 down to 0) in 1,093 s (2,887 s in the signed-off build), and after extraction +62.2 ps setup
 at SS and +5.5 ps hold at FF, with nothing for the ECO to repair (``flow: eco before: 0 slew and 0 capacitance
-violations``). The top's synthesis gave 31,194 cells with 9,259 flip-flops, as before. The top's placement and clock
-tree were started again on the new tile views; its global route, detailed route and sign-off did not run on this
-machine.
+violations``). The top's synthesis gave 31,194 cells with 9,259 flip-flops, as before. ``signoff run
+signoff/sfu_tile.toml -j 6 --record`` on the rebuilt tile gave ``SIGNOFF PASS sfu_tile: 27 passed`` with the same
+figures (setup_slack_ns=0.062191, hold_slack_ns=0.001787, die_area_um2=7076.4, cell_area_um2=4022.2,
+power_mw=2.2869), so runs/signoff.csv did not change. The top was rebuilt on the new tile views through its clock
+tree (``make cts-top``): placement 36,569 cells in 131 s, clock tree in 766 s with -56.0 ps setup at SS, +7.6 ps hold
+at FF and 1,925 clock nets at double spacing, as in the build before. Its global route, detailed route and sign-off
+did not run on this machine.
