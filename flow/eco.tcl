@@ -5,12 +5,12 @@ source flow/common.tcl
 source flow/corners.tcl
 source flow/route_check.tcl
 
-# Each round's input, and whether it swaps clock gates and keeps the wires of cells swapped in place. The first round
-# leaves the clock gates to the repairs and reroutes every net of a changed cell. The second swaps the gates whose
-# enables still miss setup on the first round's wires, and keeps the wires of every cell swapped in place for its twin
-# of another threshold voltage, since those gates sit on clock nets.
+# Each round's input, and whether it repairs in place only. The first round swaps cells for their twins of another
+# threshold voltage and nothing else, so that no wire changes: the kit's L, R and SL views of a cell differ only in
+# their names and implant layers. The second repairs slew, capacitance, setup and hold with every move, and routes
+# the nets that it changes.
 set eco $::env(SFU_STAGE)
-lassign [dict get {6_4_eco {6_3_route 0} 6_5_eco {6_4_eco 1}} $eco] eco_input eco_in_place
+lassign [dict get {6_4_eco {6_3_route 1} 6_5_eco {6_4_eco 0}} $eco] eco_input eco_in_place
 
 # Extract the routed database in a session of its own. Extraction rewrites every wire and drops the router's patches
 # (86,289 of them on the routed top), so this session extracts only after it has written its database.
@@ -102,12 +102,19 @@ proc design_state {} {
 }
 lassign [design_state] cells_before nets_before
 
-# Swap each clock gate whose enable misses setup to its SLVT twin. The gates are kept from the repairs (the tree must
-# not take them for buffers), and the enable's setup time at SS is about 57 ps on the RVT gate and 34 ps on the SLVT
-# one. On the routed top before any ECO, eleven gates missed by up to 23.6 ps: ten of core 0's result queue, whose
-# enables come from core0_res_ready across the spine.
-set gates 0
 if {$eco_in_place} {
+  # Threshold-voltage swaps on the failing setup paths, and no other move: pin swaps and sizing change where a net
+  # meets its cells. The repair updates the global router's record of each changed net, which crashes (signal 11 in
+  # grt::GlobalRouter::addDirtyNet) unless the router has been started in this session.
+  global_route -start_incremental
+  repair_timing -setup -sequence vt_swap -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal \
+    -skip_size_down -skip_last_gasp -setup_margin 20 -repair_tns 100
+
+  # Swap each clock gate whose enable still misses setup to its SLVT twin. The gates are kept from the repairs (the
+  # tree must not take them for buffers), and the enable's setup time at SS is about 57 ps on the RVT gate and 34 ps
+  # on the SLVT one. On the routed top before any ECO, eleven gates missed by up to 23.6 ps: ten of core 0's result
+  # queue, whose enables come from core0_res_ready across the spine.
+  set gates 0
   foreach inst [$block getInsts] {
     if {![regexp {^(ICG\w+_ASAP7_75t_)[LR]$} [[$inst getMaster] getName] -> stem]} continue
     if {[get_property [get_pins [$inst getName]/ENA] slack_max] < 0} {
@@ -116,23 +123,12 @@ if {$eco_in_place} {
     }
   }
   puts "flow: eco swapped $gates clock gates to SLVT"
+} else {
+  # repair slew, capacitance and fanout at the SDC's limits, then setup at SS and hold at FF
+  repair_design
+  repair_timing -setup -setup_margin 10 -repair_tns 100
+  repair_timing -hold -hold_margin 0 -max_buffer_percent 40
 }
-
-# The swap leaves the parasitics in a state that the design repair refuses ([ERROR EST-0104] inconsistent parasitics
-# state), so estimate and read the extracted wires again; the swap changed no wire.
-if {$gates > 0} {
-  estimate_parasitics -placement
-  foreach corner {slow fast} {
-    read_spef -corner $corner $work/${eco}_routed.spef
-  }
-}
-
-# repair slew, capacitance and fanout at the SDC's limits
-repair_design
-
-# repair setup at SS and hold at FF
-repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 0 -max_buffer_percent 40
 
 # count the changed cells
 set added 0
@@ -159,134 +155,152 @@ if {$added == 0 && $resized == 0 && $removed == 0} {
   exit
 }
 
-# Lock every cell that the repair left alone, so that legalization moves only new and resized cells.
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed_cells [$inst getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Find the nets whose pins changed or moved.
-lassign [design_state] cells_after nets_after
-set touched {}
-dict for {name pins} $nets_after {
-  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
-    dict set touched $name 1
-  }
-}
 # A cell swapped in place for its twin of another threshold voltage can keep its wires: the kit's three views of a
 # cell differ only in their names and implant layers.
 proc routed_form {cell} {
-  global eco_in_place
-  if {$eco_in_place} {
-    regsub {_ASAP7_75t_(L|R|SL) } $cell {_ASAP7_75t } cell
-  }
+  regsub {_ASAP7_75t_(L|R|SL) } $cell {_ASAP7_75t } cell
   return $cell
 }
-dict for {name cell} $cells_after {
-  if {![dict exists $cells_before $name] || [routed_form [dict get $cells_before $name]] ne [routed_form $cell]} {
-    foreach iterm [[$block findInst $name] getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set touched [$net getName] 1
+
+if {$eco_in_place} {
+  # Stop unless every change is a swap in place.
+  if {$added > 0 || $removed > 0} {
+    error "the in-place round added $added and removed $removed cells"
+  }
+  dict for {name cell} $changed_cells {
+    set inst [$block findInst $name]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {[routed_form [dict get $cells_before $name]] ne [routed_form $now]} {
+      error "the in-place round changed $name from [dict get $cells_before $name] to $now"
+    }
+  }
+  lassign [design_state] cells_after nets_after
+  if {$nets_after ne $nets_before} {
+    error "the in-place round changed the pins of a net"
+  }
+  puts "flow: eco swapped $resized cells in place and keeps every wire"
+} else {
+  # Lock every cell that the repair left alone, so that legalization moves only new and resized cells.
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed_cells [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Find the nets whose pins changed or moved.
+  lassign [design_state] cells_after nets_after
+  set touched {}
+  dict for {name pins} $nets_after {
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+      dict set touched $name 1
+    }
+  }
+  dict for {name cell} $cells_after {
+    if {![dict exists $cells_before $name] || [routed_form [dict get $cells_before $name]] ne [routed_form $cell]} {
+      foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          dict set touched [$net getName] 1
+        }
       }
     }
   }
-}
 
-# Strip the wires of every changed net, and route globally every net left without wires. On a routed level the
-# global router routes only those nets and leaves the routed ones as they are: on the withdrawn ECO database of the
-# routed top it routed exactly its 70 nets without wires, in 10 s. Before, the incremental router was started after
-# the repairs, in a session that had not routed globally; it rerouted no net ("rerouting 0 nets"), the detailed
-# router then routed only the changed nets that still had their old guides, and the 70 nets of the 70 new buffers
-# stayed without wires: extraction timed them as bare pins, which showed hold at FF at -18.4 ps and setup at SS
-# at -17.7 ps on a database with open nets.
-set stripped 0
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr stripped
-  }
-}
-
-# the level's own global-route reserve, as its global-route stage sets it
-set reserve [dict get {
-  sfu_top {M2-M4 0.30 M5-M6 0.25 M7 0.10}
-  sfu_tile {M2-M5 0.25}
-} $level]
-foreach {layers adjustment} $reserve {
-  set_global_routing_layer_adjustment $layers $adjustment
-}
-global_route -allow_congestion -resistance_aware -verbose -congestion_report_file $work/reports/${eco}_congestion.rpt
-
-# Stop unless every net without wires has guides, since the detailed router leaves a net without guides unrouted
-# and says nothing.
-set unrouted [open_nets]
-set unguided 0
-foreach net $unrouted {
-  if {[llength [$net getGuides]] == 0} {
-    if {[incr unguided] <= 10} {
-      puts "flow: eco net [$net getName] has neither wires nor guides"
-    }
-  }
-}
-puts "flow: eco rerouting [dict size $touched] changed nets ($stripped stripped), [llength $unrouted] nets without\
-wires, $unguided of them without guides"
-if {$unguided > 0} {
-  error "global route left $unguided nets without guides"
-}
-
-# Route the changed nets in detail, to no violations. The router can stop on a pin without an access point
-# (DRT-1231) of a net that the ECO did not touch: strip that net's wires too and route again.
-set attempt 1
-while 1 {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $work/reports/${eco}_drc.rpt -verbose 1} message]
-  set route_log [utl::teeStringEnd]
-  if {!$failed} break
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
-  if {$pins eq {} || $attempt == 3} {
-    error "detailed route failed: $message"
-  }
-  foreach {line pin} $pins {
-    set split [string last / $pin]
-    set owner [string range $pin 0 [expr {$split - 1}]]
-    set term [string range $pin [expr {$split + 1}] end]
-    set inst [$block findInst $owner]
-    if {$inst ne "NULL"} {
-      set net [[$inst findITerm $term] getNet]
-    } else {
-      set net [[$block findBTerm $term] getNet]
-    }
-    if {$net eq "NULL"} {
-      error "detailed route failed: $pin has no access point and no net"
-    }
-    if {[$net getWire] ne "NULL"} {
+  # Strip the wires of every changed net, and route globally every net left without wires. On a routed level the
+  # global router routes only those nets and leaves the routed ones as they are: on the withdrawn ECO database of the
+  # routed top it routed exactly its 70 nets without wires, in 10 s. Before, the incremental router was started after
+  # the repairs, in a session that had not routed globally; it rerouted no net ("rerouting 0 nets"), the detailed
+  # router then routed only the changed nets that still had their old guides, and the 70 nets of the 70 new buffers
+  # stayed without wires: extraction timed them as bare pins, which showed hold at FF at -18.4 ps and setup at SS
+  # at -17.7 ps on a database with open nets.
+  set stripped 0
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
+      incr stripped
     }
-    puts "flow: eco stripped [$net getName] for $pin, which had no access point"
   }
-  incr attempt
-}
-set counts [regexp -all -inline {Number of violations = (\d+)} $route_log]
-if {$counts eq {}} {
-  error "the detailed router reported no violation count"
-}
-set violations [lindex $counts end]
-puts "flow: eco detailed route left $violations violations"
-if {$violations > 0} {
-  error "detailed route ended with $violations violations ($work/reports/${eco}_drc.rpt)"
-}
 
-check_open_nets "the ECO's detailed route"
+  # the level's own global-route reserve, as its global-route stage sets it
+  set reserve [dict get {
+    sfu_top {M2-M4 0.30 M5-M6 0.25 M7 0.10}
+    sfu_tile {M2-M5 0.25}
+  } $level]
+  foreach {layers adjustment} $reserve {
+    set_global_routing_layer_adjustment $layers $adjustment
+  }
+  global_route -allow_congestion -resistance_aware -verbose -congestion_report_file $work/reports/${eco}_congestion.rpt
+
+  # Stop unless every net without wires has guides, since the detailed router leaves a net without guides unrouted
+  # and says nothing.
+  set unrouted [open_nets]
+  set unguided 0
+  foreach net $unrouted {
+    if {[llength [$net getGuides]] == 0} {
+      if {[incr unguided] <= 10} {
+        puts "flow: eco net [$net getName] has neither wires nor guides"
+      }
+    }
+  }
+  puts "flow: eco rerouting [dict size $touched] changed nets ($stripped stripped), [llength $unrouted] nets without\
+  wires, $unguided of them without guides"
+  if {$unguided > 0} {
+    error "global route left $unguided nets without guides"
+  }
+
+  # Route the changed nets in detail, to no violations. The router can stop on a pin without an access point
+  # (DRT-1231) of a net that the ECO did not touch: strip that net's wires too and route again.
+  set attempt 1
+  while 1 {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $work/reports/${eco}_drc.rpt -verbose 1} message]
+    set route_log [utl::teeStringEnd]
+    if {!$failed} break
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
+    if {$pins eq {} || $attempt == 3} {
+      error "detailed route failed: $message"
+    }
+    foreach {line pin} $pins {
+      set split [string last / $pin]
+      set owner [string range $pin 0 [expr {$split - 1}]]
+      set term [string range $pin [expr {$split + 1}] end]
+      set inst [$block findInst $owner]
+      if {$inst ne "NULL"} {
+        set net [[$inst findITerm $term] getNet]
+      } else {
+        set net [[$block findBTerm $term] getNet]
+      }
+      if {$net eq "NULL"} {
+        error "detailed route failed: $pin has no access point and no net"
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      puts "flow: eco stripped [$net getName] for $pin, which had no access point"
+    }
+    incr attempt
+  }
+  set counts [regexp -all -inline {Number of violations = (\d+)} $route_log]
+  if {$counts eq {}} {
+    error "the detailed router reported no violation count"
+  }
+  set violations [lindex $counts end]
+  puts "flow: eco detailed route left $violations violations"
+  if {$violations > 0} {
+    error "detailed route ended with $violations violations ($work/reports/${eco}_drc.rpt)"
+  }
+
+  check_open_nets "the ECO's detailed route"
+
+}
 
 check_antennas -report_file $work/reports/${eco}_antennas.rpt
 report_design_area
