@@ -124,9 +124,11 @@ if {$eco_in_place} {
   }
   puts "flow: eco swapped $gates clock gates to SLVT"
 } else {
-  # repair slew, capacitance and fanout at the SDC's limits, then setup at SS and hold at FF
+  # Repair slew, capacitance and fanout at the SDC's limits, then setup at SS and hold at FF with no margin, so that
+  # the round adds as few cells to the routed spine as it can: every cell added there has to be routed in detail
+  # around wires that are already in place.
   repair_design
-  repair_timing -setup -setup_margin 10 -repair_tns 100
+  repair_timing -setup -setup_margin 0 -repair_tns 100
   repair_timing -hold -hold_margin 0 -max_buffer_percent 40
 }
 
@@ -178,7 +180,37 @@ if {$eco_in_place} {
   if {$nets_after ne $nets_before} {
     error "the in-place round changed the pins of a net"
   }
+
+  # Apply the swaps to the routed database in a session of its own, and stop if any net loses its wires. In this
+  # session the repair's swaps left 132 nets of the routed top without wires, while a plain swap of the master in a
+  # session that has only read the database keeps every wire.
+  set swaps {}
+  dict for {name cell} $changed_cells {
+    lappend swaps $name [[[$block findInst $name] getMaster] getName]
+  }
+  set names [list @input@ $eco_input @eco@ $eco @swaps@ [list $swaps]]
+  set failed [catch {exec openroad -no_init -exit -log $work/logs/${eco}_swap.log << [string map $names {
+    source flow/common.tcl
+    source flow/route_check.tcl
+    read_db $work/@input@.odb
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    foreach {name master} @swaps@ {
+      [$block findInst $name] swapMaster [$db findMaster $master]
+    }
+    check_open_nets "the swaps in place"
+    write_db $work/@eco@.odb
+  }] > /dev/null 2>@1} message]
+  if {$failed || ![file exists $work/$eco.odb]} {
+    error "the swaps in place failed ($work/logs/${eco}_swap.log) $message"
+  }
   puts "flow: eco swapped $resized cells in place and keeps every wire"
+
+  # Time the result on the input's extracted wires, which the swaps keep.
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $work/${eco}_routed.spef
+  }
 } else {
   # Lock every cell that the repair left alone, so that legalization moves only new and resized cells.
   set locked {}
@@ -300,18 +332,17 @@ if {$eco_in_place} {
 
   check_open_nets "the ECO's detailed route"
 
-}
+  check_antennas -report_file $work/reports/${eco}_antennas.rpt
+  report_design_area
+  write_db $work/$eco.odb
 
-check_antennas -report_file $work/reports/${eco}_antennas.rpt
-report_design_area
-write_db $work/$eco.odb
-
-# time the result on its extracted wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $work/$eco.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $work/$eco.spef
+  # time the result on its extracted wires
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $work/$eco.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $work/$eco.spef
+  }
 }
 report_corner_timing "after ECO, extracted"
 report_eco_paths after

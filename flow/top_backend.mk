@@ -29,7 +29,7 @@ $(eval $(call stage,sfu_top,6_4_eco,flow/eco.tcl,$(TOP_WORK)/6_3_route.odb flow/
 # is made from the first round.
 $(eval $(call stage,sfu_top,6_5_eco,flow/eco.tcl,$(TOP_WORK)/6_4_eco.odb flow/corners.tcl flow/route_check.tcl \
   constraints/sfu_top.sdc $(TILE_VIEWS)))
-$(eval $(call stage,sfu_top,6_final,flow/top_finish.tcl,$(TOP_WORK)/6_4_eco.odb flow/corners.tcl \
+$(eval $(call stage,sfu_top,6_final,flow/top_finish.tcl,$(TOP_WORK)/6_4_eco.odb flow/corners.tcl flow/route_check.tcl \
   constraints/sfu_top.sdc $(TILE_VIEWS)))
 
 $(foreach stage,6_1_cts 6_2_grt 6_final,$(eval $(TOP_WORK)/$(stage).odb: FLOW_THREADS := $(TOP_BACKEND_THREADS)))

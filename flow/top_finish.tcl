@@ -2,8 +2,13 @@
 
 source flow/common.tcl
 source flow/corners.tcl
+source flow/route_check.tcl
 
 read_db $work/6_4_eco.odb
+
+# Stop if any signal net lost its wires on the way here: an in-place ECO once left 132 nets of the routed top without
+# wires, and extraction timed them as bare pins.
+check_open_nets "the ECO"
 read_corner_libs
 set ::clock_tree_built 1
 read_constraints
