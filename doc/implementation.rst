@@ -297,20 +297,27 @@ After each repair the stage reroutes incrementally, routes the whole design agai
 if any remains. Detailed routing runs
 on fourteen threads with no iteration limit and writes the database after each iteration.
 
-The ECO stage (``flow/eco.tcl``, ``6_4_eco`` on both levels) works on the routed database. It extracts the routed
-wires in a session of its own, repairs slew, capacitance, setup and hold at both corners (the changed nets timed on
-placement estimates, the rest on the extracted wires), legalizes only the new and resized cells, strips the wires of
-every changed net, routes globally the nets left without wires (on a routed database the global router routes only
-those and leaves the rest as they are), stops if any of them has no guides, routes in detail to no violations, stops
-if any signal net is left without wires (``flow/route_check.tcl``), and stops if the timing got worse, keeping that
-database under another name for reading. An earlier form started the incremental global route after the repairs in a
-session that had not routed globally: it rerouted no net, the detailed router left the 70 nets of the ECO's new
-buffers without wires, and extraction timed them as bare pins, which showed as -18.4 ps of hold at FF
-(``runs/records/top_closure.rst``). A second round, ``6_5_eco`` (``make eco2-top``), repairs on the first round's
-extracted wires, swaps to SLVT the clock gates whose enables still miss setup (the repairs may not use clock gates,
-and the SLVT gate's enable setup time at SS is about 34 ps against 57 ps on the RVT one), and keeps the wires of cells
-swapped in place for a twin of another threshold voltage. It has not been run, and the top's final database is made
-from the first round.
+The ECO stage (``flow/eco.tcl``) works on the routed database in two rounds, each a stage of its own. Each extracts
+its input's wires in a session of its own, times the changed nets on placement estimates and the rest on the extracted
+wires, reads the SDC again so that the port budgets count from the mean clock arrival on those wires (as sign-off's
+do; read before, they showed +1.2 ps of hold at FF where sign-off found -3.5 ps), and stops if the timing got worse,
+keeping that database under another name for reading.
+
+- The first round, ``6_4_eco`` (``make eco-top``), changes no wire. It repairs setup with threshold-voltage swaps
+  alone, then swaps to SLVT each clock gate whose enable still misses setup (the repairs may not use clock gates, and
+  the SLVT gate's enable setup time at SS is about 34 ps against 57 ps on the RVT one). It stops unless no cell was
+  added or removed and every net keeps its pins, and applies the swaps in a session of its own that stops if any net
+  is left without wires: the kit's L, R and SL views of a cell differ only in their names and implant layers, but the
+  repair's own swaps dropped the wires of 132 nets of the routed top (``runs/records/top_closure.rst``).
+- The second round, ``6_5_eco`` (``make eco2-top``), repairs slew, capacitance and fanout, then setup at SS with no
+  margin and hold at FF with 3 ps, legalizes only the new and resized cells, strips the wires of every changed net,
+  routes globally the nets left without wires (on a routed database the global router routes only those and leaves
+  the rest as they are), stops if any of them has no guides, routes in detail to no violations, and stops if any
+  signal net is left without wires (``flow/route_check.tcl``). An earlier form started the incremental global route
+  after the repairs in a session that had not routed globally: it rerouted no net, and the detailed router left the
+  70 nets of the ECO's new buffers without wires.
+
+The final stage stops too if any signal net has no wires.
 
 The first pass ended after the clock tree with a global route that overflowed
 (``runs/records/top_backend_first.rst``). ``runs/records/top_route.rst`` gives the causes, the fixes, the tile

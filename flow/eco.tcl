@@ -46,6 +46,11 @@ foreach corner {slow fast} {
   read_spef -corner $corner $work/${eco}_routed.spef
 }
 
+# Read the SDC again, so that the port budgets count from the mean clock arrival on the extracted wires, as sign-off's
+# do. Read before any parasitics, they counted from an unloaded clock tree: the ECO saw +1.2 ps of hold at FF where
+# sign-off found -3.5 ps on core1_req_data[13].
+read_constraints
+
 # Worst and total negative slack over both corners, in ps, for setup (max) and hold (min)
 proc corner_slacks {} {
   set figures {}
@@ -124,12 +129,12 @@ if {$eco_in_place} {
   }
   puts "flow: eco swapped $gates clock gates to SLVT"
 } else {
-  # Repair slew, capacitance and fanout at the SDC's limits, then setup at SS and hold at FF with no margin, so that
-  # the round adds as few cells to the routed spine as it can: every cell added there has to be routed in detail
-  # around wires that are already in place.
+  # Repair slew, capacitance and fanout at the SDC's limits, then setup at SS with no margin and hold at FF with
+  # 3 ps, so that the round adds as few cells to the routed spine as it can: every cell added there has to be routed
+  # in detail around wires that are already in place.
   repair_design
   repair_timing -setup -setup_margin 0 -repair_tns 100
-  repair_timing -hold -hold_margin 0 -max_buffer_percent 40
+  repair_timing -hold -hold_margin 3 -max_buffer_percent 40
 }
 
 # count the changed cells

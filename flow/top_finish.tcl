@@ -58,6 +58,8 @@ write_spef $work/6_final.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $work/6_final.spef
 }
+# port budgets from the mean clock arrival on the extracted wires, as sign-off's
+read_constraints
 
 # reports
 report_corner_timing "after detailed route, extracted"
