@@ -25,11 +25,11 @@ $(eval $(call stage,sfu_top,6_2_grt,flow/top_global_route.tcl,$(TOP_WORK)/6_1_ct
 $(eval $(call stage,sfu_top,6_3_route,flow/top_detail_route.tcl,$(TOP_WORK)/6_2_grt.odb))
 $(eval $(call stage,sfu_top,6_4_eco,flow/eco.tcl,$(TOP_WORK)/6_3_route.odb flow/corners.tcl flow/route_check.tcl \
   constraints/sfu_top.sdc $(TILE_VIEWS)))
-# A second ECO round repairs on the wires that the first one routed. It is not yet in the chain: the final database
-# is made from the first round.
+# The first ECO round swaps cells in place and keeps every wire; the second repairs slew, capacitance and hold on the
+# first round's extracted wires and routes what it changes. The final database is made from the second.
 $(eval $(call stage,sfu_top,6_5_eco,flow/eco.tcl,$(TOP_WORK)/6_4_eco.odb flow/corners.tcl flow/route_check.tcl \
   constraints/sfu_top.sdc $(TILE_VIEWS)))
-$(eval $(call stage,sfu_top,6_final,flow/top_finish.tcl,$(TOP_WORK)/6_4_eco.odb flow/corners.tcl flow/route_check.tcl \
+$(eval $(call stage,sfu_top,6_final,flow/top_finish.tcl,$(TOP_WORK)/6_5_eco.odb flow/corners.tcl flow/route_check.tcl \
   constraints/sfu_top.sdc $(TILE_VIEWS)))
 
 $(foreach stage,6_1_cts 6_2_grt 6_final,$(eval $(TOP_WORK)/$(stage).odb: FLOW_THREADS := $(TOP_BACKEND_THREADS)))
