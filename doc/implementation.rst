@@ -317,7 +317,12 @@ keeping that database under another name for reading.
   after the repairs in a session that had not routed globally: it rerouted no net, and the detailed router left the
   70 nets of the ECO's new buffers without wires.
 
-The final stage stops too if any signal net has no wires.
+- The third round, ``6_6_eco`` (``flow/eco_slew.tcl``, ``make eco3-top``), swaps in place the driver of each pin that
+  the second round's route left over its slew limit: to SLVT, or to LVT where SLVT would take hold at FF below zero,
+  keeping a swap only if hold at FF stays at or above zero. On the routed top it left 3 of 10 such pins over the limit
+  (``runs/records/top_closure.rst``, "Last ECO rounds").
+
+The final stage, which reads the third round's database, stops too if any signal net has no wires.
 
 The first pass ended after the clock tree with a global route that overflowed
 (``runs/records/top_backend_first.rst``). ``runs/records/top_route.rst`` gives the causes, the fixes, the tile

@@ -24,14 +24,12 @@ Release 1.0 has not been made. The pool is not signed off at the commit that the
   hold +1.8 ps at FF, figures in ``runs/signoff.csv`` (27 checks passed when recorded; 28 on sign-off 1.6d, on a
   rebuild from the committed files with the same figures). An earlier database of the rebuild had failed on 17 open
   nets that a threshold-only ECO left, which the ECO stage now routes again.
-- ``sfu_top`` was rebuilt on the new tile with its spine raised to 81.0 um (die 436.266 x 225.18 um). Its clock
-  tree keeps the double-spacing rule above the flip-flops only, and its resistance-aware global route converged with
-  no overflow at +7.2 ps setup at SS and -2.1 ps hold at FF after repair. Its detailed route ended with no
-  violations after five iterations (1 h 57 min on fourteen threads), on the tile abstract whose M5 pins clear the
-  end-of-line keepout. On extracted wires the routed top misses setup by 45.7 ps at SS, meets hold at FF (+1.2 ps)
-  and has 220 slew violations. Its ECO, with every changed net routed, stopped at 170 router violations and wrote no
-  database (``runs/records/top_closure.rst``), so this build has no final database, GDS or sign-off run. The last
-  sign-off run of a routed top, on the previous build (commit c6d951a), ended SIGNOFF OPEN.
+- ``sfu_top`` was rebuilt on the new tile with its spine raised to 81.0 um (die 436.266 x 225.18 um), routed to no
+  violations, and closed by three ECO rounds on the routed database (threshold-voltage swaps in place; 67 slew and 7
+  hold buffers routed to no violations; drivers of the last slew violations swapped in place). Its sign-off run,
+  ``signoff run signoff/sfu_top.toml --record``, ended SIGNOFF OPEN: 28 checks passed, among them slack (setup +5.1 ps
+  at SS, hold +4.0 ps at FF), routing, LVS, DRC and clocks; electrical is open on 3 pins over the 320 ps slew limit
+  (``runs/records/top_closure.rst``).
 
 No ``make signoff`` from a clean checkout and no ``signoff run --release`` has been run.
 
@@ -40,11 +38,11 @@ Open items
 
 Every item below stands in ``signoff/pending`` with its figure.
 
-The rows of ``signoff/pending`` hold the previous build's figures, marked as such: the top's routing (11,285
-violations), LVS (519 shorts), DRC (925 markers), slack (-51.5 ps setup at SS, -7.4 ps hold at FF), electrical (594
-pins over 320 ps) and clocks (81.6 ps clock-pin slew at TT), and the flat timing (-203.4 ps) and skew (116.9 ps at
-SS) of ``make flat-timing``. Their causes in that build were the unfinished detailed route and the missing transition
-limit at the macro pins, which this build addresses (``runs/records/top_closure.rst``).
+The rows of ``signoff/pending`` hold this build's figures: the top's electrical item (3 slew pins, worst 333.4 ps on
+``wire2673/A``, and the gated clock of dispatch word 3), and three own checks on the final files: flat timing (hold at
+FF -11.2 ps at the request ports, which sign-off's hierarchical slack passes), skew (100.2 ps at SS against 100 ps)
+and the scan simulation (9,256 of 9,259 flip-flops counted in the chains). The power ratio was not measured on this
+build; its bench now models the LVT and SLVT clock gates that the ECO uses.
 
 Release run
 ~~~~~~~~~~~

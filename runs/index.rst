@@ -173,6 +173,24 @@ cell area leaves out fill. Empty cells were not measured at that stage.
      -
      - 0
      -
+   * - :doc:`records/top_closure` (queues under their pins, probe)
+     - sfu_top
+     - detailed placement, not adopted
+     - -206.6
+     - -15,486.3
+     - 12.4
+     -
+     -
+     - 67,113
+   * - :doc:`records/top_closure` (three ECO rounds)
+     - sfu_top
+     - ECO rounds, final database, sign-off OPEN on 3 slew pins
+     - +5.5
+     - 0
+     - +3.8
+     -
+     - 0
+     -
 
 Runs without layout figures: :doc:`records/tile_gatesim_first` (the tile's first gate-level bench, failed on RTL
 assertions judged before reset).
@@ -188,5 +206,6 @@ was finished, extracted, streamed and run through sign-off, which it does not pa
 The picture ``sfu_tile_place.png`` shows the tile of the first placement run with its units in colour, and
 ``sfu_top_place.png`` the top placed for ``records/top_route``: the eight tile outlines, the four SRAMs near the
 spine's ends, the AXI4-Lite slave at the west end and the top's units in colour (``make images``). ``sfu_tile_route.png`` shows the routed tile's wires on M2 to M6 (``make route-images``),
-with its pin edge at the top. ``sfu_top_route.png`` shows the routed top's own wires and straps over the eight tile
-outlines: the spine's wiring in the middle and the core ports' nets crossing the inner tile columns on M6 and M7.
+with its pin edge at the top. ``sfu_top_route.png`` shows the routed top of the three ECO rounds (this build's final GDS): its own wires and straps
+over the eight tile outlines, the spine's wiring in the middle and the core ports' nets crossing the inner tile columns
+on M6 and M7.

@@ -107,6 +107,14 @@ proc write_cell_models {path} {
   }
   close $input
 
+  # The clock gate's LVT and SLVT twins, which the ECO may use, on the project's model of the RVT gate
+  # (tb/cells/ICGx1_ASAP7_75t_R.sv): Liberty gives the gate no function.
+  foreach threshold {L SL} {
+    puts $output "module ICGx1_ASAP7_75t_$threshold (output GCLK, input ENA, input SE, input CLK);"
+    puts $output "  ICGx1_ASAP7_75t_R rvt (.GCLK(GCLK), .ENA(ENA), .SE(SE), .CLK(CLK));"
+    puts $output "endmodule"
+  }
+
   # physical cells, which have no function
   foreach threshold {L R SL} {
     foreach name {TAPCELL TAPCELL_WITH_FILLER FILLER FILLERxp5 DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {

@@ -6,7 +6,7 @@ scoreboards. It is built on ASAP7 at 800 MHz as eight hardened `sfu_tile` copies
 the request network, four dispatch lanes with their coefficient SRAMs, tile assignment, result return, the global stall
 and an AXI4-Lite configuration port. Chip integration takes the routed pool as one hard macro (`doc/integration.rst`).
 
-![Routed pool of the previous build (commit c6d951a): the top's own wires and straps over the eight tile outlines](runs/sfu_top_route.png)
+![Routed pool of this build after its three ECO rounds: the top's own wires and straps over the eight tile outlines](runs/sfu_top_route.png)
 
 The specification is in [doc/](doc/index.rst): the design and its floorplan in `doc/specification.rst`, the ports and
 registers in `doc/interface.rst`, the arithmetic in `doc/numerics.rst`, the constraints in `doc/constraints.rst`, the
@@ -24,24 +24,20 @@ The RTL is frozen (see the specification's "RTL freeze" section). The pool is **
   Setup +62.2 ps at SS, hold +1.8 ps at FF (extracted, 5% OCV), 0 router violations, DRC and LVS clean as sign-off
   judges them, 2.29 mW; figures in `runs/signoff.csv`. Its global route repairs setup with 80 ps in hand, so that the
   routed tile needs no ECO (the ECO stage found nothing to repair).
-- The top, `sfu_top`, was rebuilt on the signed-off tile's views with a taller spine: the empty channels between
-  tiles were narrowed from 8.1 to 4.05 um and the spine raised from 70.2 to 81.0 um (die 436.266 x 225.18 um,
-  98,238 um2), since about 2,600 wires cross the spine's centre. Placement reached -33.4 ps at SS and the clock tree
-  -56.0 ps after repair (+7.6 ps hold at FF). The clock tree's double-spacing rule now stops above the flip-flops
-  (973 nets keep it, 952 leaf nets take the default rule), since 650 of 707 clock spacing markers in the route before
-  were at default spacing. The global route, resistance-aware since the plain route detoured the clock nets,
-  converged with no overflow and ended at +7.2 ps setup at SS and -2.1 ps hold at FF after its repair (1,314 s).
-  Its detailed route, on the tile abstract whose M5 pins now clear the end-of-line keepout, ended with no violations
-  after five iterations in 1 h 57 min on fourteen threads (27,922, 4,383, 3,493, 136, 0; the build before held
-  10,198 after three iterations and was still routing when its session ended, 3 h 18 min in). On extracted wires the routed top misses setup
-  by 45.7 ps at SS, meets hold at FF (+1.2 ps) and has 220 slew violations. The ECO runs that showed -18.4 ps of hold
-  at FF had left the 70 nets of their new buffers without wires: the incremental global route, started in a session
-  that had not routed globally, rerouted no net. The ECO stage now routes every changed net globally and checks that
-  no net is left without guides or wires, but with all of them routed its detailed route stalled at 170 violations
-  (2 h 48 min) and wrote no database. So this build has no final database, GDS or sign-off run
-  (`runs/records/top_closure.rst`).
-- The figures of the previous top (commit c6d951a: SIGNOFF OPEN with routing, DRC, LVS, slack, clocks and electrical
-  open) stand in `signoff/pending`, marked as that build's, until the rebuilt top reaches sign-off.
+- The top, `sfu_top`, was rebuilt on the signed-off tile's views with a taller spine (81.0 um; die 436.266 x
+  225.18 um, 98,238 um2). Its resistance-aware global route converged with no overflow, and its detailed route ended
+  with no violations after five iterations (1 h 57 min on fourteen threads). Routed, it missed setup by 45.7 ps at SS
+  and hold by 2.9 ps at FF, with 220 slew violations. Three ECO rounds closed it on the routed database: threshold-voltage
+  swaps in place and 6 clock gates to SLVT (setup +5.3 ps, no wire changed), then 67 slew and 7 hold buffers routed
+  to 0 violations (128 nets, 4,452 s), then the drivers of the last slew violations swapped in place.
+  `signoff run signoff/sfu_top.toml --record` gave **SIGNOFF OPEN**: 28 checks passed, among them slack (setup
+  +5.1 ps, hold +4.0 ps), routing, LVS, DRC and clocks; electrical is open on 3 pins over the 320 ps slew limit
+  (worst 333.4 ps), which stand in `signoff/pending`. Figures in `runs/signoff.csv`, records in
+  `runs/records/top_closure.rst`.
+- The own checks on this build's final files: floorplan, reset and SLVT share pass; flat timing misses hold at FF by
+  11.2 ps at the request ports (sign-off's hierarchical slack passes them) and skew by 0.2 ps (100.2 ps at SS); the
+  scan simulation counts 9,256 of 9,259 flip-flops in the chains; the power ratio was not measured on this build.
+  Each stands in `signoff/pending`.
 
 Each figure below names the run that made it. Records are in [runs/](runs/index.rst); this session's are in
 `runs/records/top_closure.rst`.
@@ -55,16 +51,16 @@ Each figure below names the run that made it. Records are in [runs/](runs/index.
 | Reciprocal, rsqrt, exp2, log2 within 1 ulp | 0.500, 0.580, 0.622, 0.926 ulp worst | `make model-check` | met |
 | Every result bit-exact to the model | 12 bench runs and 4 tile-test tables pass | `make bench`, `make tile-test` | met |
 | Coverage at least 90% of lines and branches | 100%, both levels | sign-off coverage, in CI | met |
-| Bench on netlists from random starts | tile and top: synthesized and final netlists pass | sign-off gatesim (tile: this commit, 24 of 24; top: previous build) | met on the tile; the rebuilt top not run |
-| core_clk 800 MHz at SS, 0.63 V, 100 C, 5% OCV | tile: +62.2 ps setup at SS, +1.8 ps hold at FF (this commit); top: -51.5 ps setup, -7.4 ps hold (previous build) | sign-off slack | met on the tile; missed at the top |
-| Static IR drop 1% tile, 2% top | tile passes (this commit); top passes (previous build) | sign-off ir | met |
-| DRC, LVS | tile passes (this commit); top: 925 DRC markers, 519 LVS shorts (previous build) | sign-off drc, lvs | met on the tile; missed at the top |
+| Bench on netlists from random starts | tile and top: synthesized and final netlists pass | sign-off gatesim (tile: 24 of 24; top: 24 of 24, this commit) | met |
+| core_clk 800 MHz at SS, 0.63 V, 100 C, 5% OCV | tile: +62.2 ps setup at SS, +1.8 ps hold at FF; top: +5.1 ps setup, +4.0 ps hold (this commit) | sign-off slack | met |
+| Static IR drop 1% tile, 2% top | tile and top pass (this commit) | sign-off ir | met |
+| DRC, LVS | tile and top pass (this commit) | sign-off drc, lvs | met |
 | Tile utilization 60% | 60.3% of the routed tile's core on this rebuild's first routed database (before the rebuild: 64.5%); sign-off's placement counts 4,022 um2 of cells in the signed-off tile | the floorplan check of `make floorplan-final`; sign-off placement | met |
-| SLVT at most 35% of each level's cells | tile 0.23%, top 0.11% (previous build) | `make slvt-share-final` | met |
-| Skew within core_clk at most 100 ps across the hierarchy | 116.9 ps at SS, 57.9 ps at FF (previous build) | `make flat-timing` | missed, in `signoff/pending` |
-| Idle standard-cell power at most 15% of full load | 4.24% (idle 4.22 mW, full load 99.46 mW, TT); with the four SRAMs 11.97% (13.34 mW against 111.46 mW, an estimate) (previous build) | `make power-ratio` | met on the previous build |
+| SLVT at most 35% of each level's cells | tile 0.71%, top 0.76% (this commit) | `make slvt-share-final` | met |
+| Skew within core_clk at most 100 ps across the hierarchy | 100.2 ps at SS, 63.2 ps at FF (this commit) | `make flat-timing` | missed by 0.2 ps, in `signoff/pending` |
+| Idle standard-cell power at most 15% of full load | 4.24% (idle 4.22 mW, full load 99.46 mW, TT); with the four SRAMs 11.97% (13.34 mW against 111.46 mW, an estimate) (previous build); not measured on this build | `make power-ratio` | met on the previous build |
 | Tile die at most 7,300 um2, top die at most 99,000 um2 (limits' goals) | 7,076 um2 and 98,238 um2 | floorplans of this commit | met |
-| Top routed, GDS, signed off | rebuilt top: detailed route with 0 violations (five iterations, 7,048 s); extracted -45.7 ps setup at SS, +1.2 ps hold at FF, 220 slew violations; ECO with every changed net routed left 170 router violations, no database; no GDS; previous build: SIGNOFF OPEN | `runs/records/top_closure.rst`, `runs/records/top_route.rst` | missed |
+| Top routed, GDS, signed off | routed to 0 violations, three ECO rounds, GDS; SIGNOFF OPEN, 28 checks passed, electrical open on 3 slew pins (this commit) | `signoff run signoff/sfu_top.toml --record`, `runs/records/top_closure.rst` | missed: electrical open |
 | About 255,000 cells, the estimate of 183,000 corrected from synthesis (specification, "Budgets") | 255,026 at synthesis (eight tiles of 27,979, top 31,194) | `make synth-tile synth-top` | estimate corrected, no function cut |
 | Channels between tiles at most 12 um | 4.0 to 4.1 um | `make check-floorplan` on this commit's placed top | met |
 
