@@ -41,8 +41,8 @@ Every item below stands in ``signoff/pending`` with its figure.
 The rows of ``signoff/pending`` hold this build's figures: the top's electrical item (3 slew pins, worst 333.4 ps on
 ``wire2673/A``, and the gated clock of dispatch word 3), and three own checks on the final files: flat timing (hold at
 FF -11.2 ps at the request ports, which sign-off's hierarchical slack passes), skew (100.2 ps at SS against 100 ps)
-and the scan simulation (9,256 of 9,259 flip-flops counted in the chains). The power ratio was not measured on this
-build; its bench now models the LVT and SLVT clock gates that the ECO uses.
+and the scan simulation (9,256 of 9,259 flip-flops counted in the chains). The power ratio passes (4.55% for the standard
+cells alone, 11.87% with the SRAMs, at TT); its bench now models the LVT and SLVT clock gates that the ECO uses.
 
 Release run
 ~~~~~~~~~~~

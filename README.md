@@ -36,8 +36,8 @@ The RTL is frozen (see the specification's "RTL freeze" section). The pool is **
   `runs/records/top_closure.rst`.
 - The own checks on this build's final files: floorplan, reset and SLVT share pass; flat timing misses hold at FF by
   11.2 ps at the request ports (sign-off's hierarchical slack passes them) and skew by 0.2 ps (100.2 ps at SS); the
-  scan simulation counts 9,256 of 9,259 flip-flops in the chains; the power ratio was not measured on this build.
-  Each stands in `signoff/pending`.
+  scan simulation counts 9,256 of 9,259 flip-flops in the chains. Each stands in `signoff/pending`. The idle to
+  full-load power ratio passes: 4.55% for the standard cells alone, 11.87% with the four SRAMs (`make power-ratio`).
 
 Each figure below names the run that made it. Records are in [runs/](runs/index.rst); this session's are in
 `runs/records/top_closure.rst`.
@@ -58,7 +58,7 @@ Each figure below names the run that made it. Records are in [runs/](runs/index.
 | Tile utilization 60% | 60.3% of the routed tile's core on this rebuild's first routed database (before the rebuild: 64.5%); sign-off's placement counts 4,022 um2 of cells in the signed-off tile | the floorplan check of `make floorplan-final`; sign-off placement | met |
 | SLVT at most 35% of each level's cells | tile 0.71%, top 0.76% (this commit) | `make slvt-share-final` | met |
 | Skew within core_clk at most 100 ps across the hierarchy | 100.2 ps at SS, 63.2 ps at FF (this commit) | `make flat-timing` | missed by 0.2 ps, in `signoff/pending` |
-| Idle standard-cell power at most 15% of full load | 4.24% (idle 4.22 mW, full load 99.46 mW, TT); with the four SRAMs 11.97% (13.34 mW against 111.46 mW, an estimate) (previous build); not measured on this build | `make power-ratio` | met on the previous build |
+| Idle standard-cell power at most 15% of full load | 4.55% (idle 4.79 mW, full load 105.19 mW, TT); with the four SRAMs 11.87% (13.91 mW against 117.19 mW, an estimate) (this commit) | `make power-ratio` | met |
 | Tile die at most 7,300 um2, top die at most 99,000 um2 (limits' goals) | 7,076 um2 and 98,238 um2 | floorplans of this commit | met |
 | Top routed, GDS, signed off | routed to 0 violations, three ECO rounds, GDS; SIGNOFF OPEN, 28 checks passed, electrical open on 3 slew pins (this commit) | `signoff run signoff/sfu_top.toml --record`, `runs/records/top_closure.rst` | missed: electrical open |
 | About 255,000 cells, the estimate of 183,000 corrected from synthesis (specification, "Budgets") | 255,026 at synthesis (eight tiles of 27,979, top 31,194) | `make synth-tile synth-top` | estimate corrected, no function cut |
