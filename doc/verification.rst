@@ -191,7 +191,13 @@ it cannot run. ``make project-checks`` runs all three on the placed netlists.
    Shift through every chain of the tile's netlist and of the top's (tiles as black boxes) at 10 ns on core_clk and
    20 ns on cfg_clk, with a pseudo-random pattern of the chain's length plus 64 bits. The chain lengths are learnt from
    a flush and must add up to the number of scan flip-flops: four tile chains of 468 or 469, eight top chains of 1,140 or
-   1,141 and the cfg_clk chain of 137. It failed on a netlist copy with one SI reconnected. It took 421 s.
+   1,141 and the cfg_clk chain of 137. It failed on a netlist copy with one SI reconnected. It took 421 s. The kit's
+   flip-flop models have no clock-to-output delay, so in this zero-delay simulation a flip-flop whose clock passes
+   more cells than its chain neighbour's can take that neighbour's new value in the same shift. On the top's final
+   netlist of the third ECO round three chains measured one flip-flop short for this reason (9,256 of 9,259). The
+   check therefore compiles a copy of the kit's sequential models with a 10 ps delay on each flip-flop's output, and
+   stops if a flip-flop model is left without it; with it, that netlist's chains hold all 9,259. It still fails on a
+   tile netlist with one flip-flop bypassed (1,872 of 1,873), as the record "Scan chains one flip-flop short" gives.
 
 ``make slvt-share``
    The share of SLVT cells among each level's own standard cells, taps, fill and decap left out, against 35%. Both placed
