@@ -10,7 +10,6 @@
 source flow/common.tcl
 source flow/corners.tcl
 source flow/route_check.tcl
-source flow/eco_route.tcl
 
 set eco $::env(SFU_STAGE)
 set eco_input 6_6_eco
@@ -104,7 +103,9 @@ for {set pass 1} {$pass <= 10} {incr pass} {
     set setup [sta::time_sta_ui [sta::worst_slack_scene slow max]]
     set hold [sta::time_sta_ui [sta::worst_slack_scene fast min]]
     if {($setup >= 0 || $setup >= $setup_before) && ($hold >= 0 || $hold >= $hold_before)} {
-      dict set swaps $name [$twin getName]
+      dict set swaps [$inst getName] [$twin getName]
+      puts [format "flow: eco skew: %s swapped to %s, setup at SS %.1f ps, hold at FF %.1f ps" $name [$twin getName] \
+        $setup $hold]
       incr swapped
     } else {
       $inst swapMaster $master
@@ -121,10 +122,11 @@ for {set pass 1} {$pass <= 10} {incr pass} {
 lassign [spread $arrivals] first last
 set skew [expr {$last - $first}]
 report_corner_timing "after the skew trim, extracted"
-file copy -force $work/$eco_input.odb $work/$eco.odb
-if {[dict size $swaps] > 0} {
-  eco_apply_swaps $work/$eco.odb $swaps skew
-}
+
+# This session read the routed database and extracted none, so the swaps made here keep every wire and its patches,
+# and the database is written as it stands.
+check_open_nets "the skew swaps"
+write_db $work/$eco.odb
 puts [format "flow: eco skew: %d swaps, latest edge at SS %.1f to %.1f ps, spread %.1f ps (limit %.0f ps)" \
   [dict size $swaps] $first $last $skew $skew_limit]
 if {$skew > $skew_limit} {

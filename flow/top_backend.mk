@@ -35,7 +35,7 @@ $(eval $(call stage,sfu_top,6_5_eco,flow/eco.tcl,$(TOP_WORK)/6_4_eco.odb flow/co
   constraints/sfu_top.sdc $(TILE_VIEWS)))
 $(eval $(call stage,sfu_top,6_6_eco,flow/eco_slew.tcl,$(TOP_WORK)/6_5_eco.odb $(TOP_WORK)/6_5_eco.spef flow/corners.tcl flow/route_check.tcl flow/eco_route.tcl \
   constraints/sfu_top.sdc $(TILE_VIEWS)))
-$(eval $(call stage,sfu_top,6_7_eco,flow/eco_skew.tcl,$(TOP_WORK)/6_6_eco.odb flow/corners.tcl flow/route_check.tcl flow/eco_route.tcl \
+$(eval $(call stage,sfu_top,6_7_eco,flow/eco_skew.tcl,$(TOP_WORK)/6_6_eco.odb flow/corners.tcl flow/route_check.tcl \
   constraints/sfu_top.sdc $(TILE_VIEWS)))
 $(eval $(call stage,sfu_top,6_final,flow/top_finish.tcl,$(TOP_WORK)/6_7_eco.odb flow/corners.tcl flow/route_check.tcl \
   constraints/sfu_top.sdc $(TILE_VIEWS)))
