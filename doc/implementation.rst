@@ -297,7 +297,7 @@ After each repair the stage reroutes incrementally, routes the whole design agai
 if any remains. Detailed routing runs
 on fourteen threads with no iteration limit and writes the database after each iteration.
 
-The ECO stage (``flow/eco.tcl``) works on the routed database in two rounds, each a stage of its own. Each extracts
+The ECO (``flow/eco.tcl`` for its first two rounds) works on the routed database in four rounds, each a stage of its own. Each extracts
 its input's wires in a session of its own, times the changed nets on placement estimates and the rest on the extracted
 wires, reads the SDC again so that the port budgets count from the mean clock arrival on those wires (as sign-off's
 do; read before, they showed +1.2 ps of hold at FF where sign-off found -3.5 ps), and stops if the timing got worse,
@@ -319,10 +319,21 @@ keeping that database under another name for reading.
 
 - The third round, ``6_6_eco`` (``flow/eco_slew.tcl``, ``make eco3-top``), swaps in place the driver of each pin that
   the second round's route left over its slew limit: to SLVT, or to LVT where SLVT would take hold at FF below zero,
-  keeping a swap only if hold at FF stays at or above zero. On the routed top it left 3 of 10 such pins over the limit
-  (``runs/records/top_closure.rst``, "Last ECO rounds").
+  keeping a swap only if hold at FF stays at or above zero. Each net that still has a pin over the limit then gets a
+  repeater halfway between its driver and those loads: the buffer that it drives for a data net, BUFx4 at RVT for a
+  clock net. The round routes the changed nets with the second round's steps (``flow/eco_route.tcl``), extracts, and
+  puts each clock branch back at its earlier arrival at FF by swapping the repeater and the buffers that feed it
+  alone one threshold voltage at a time. On the routed top the swaps left 3 of 10 pins over the limit; two repeaters
+  (one on a data net to three tiles, one after the clock gate of dispatch word 3) took them to none, with four nets
+  routed to 0 violations in 58 minutes, and five balancing swaps brought word 3's branch from 20.2 ps late to 2.0 ps
+  (``runs/records/top_closure.rst``, "Repeaters on the last slew pins").
+- The fourth round, ``6_7_eco`` (``flow/eco_skew.tcl``, ``make eco4-top``), trims the core_clk skew: it swaps one
+  step faster, in place, the driver of the clock pin of each of the top's flip-flops that arrives more than 97 ps
+  after the earliest at SS, keeping a swap only if setup at SS and hold at FF stay at or above zero. The top's
+  registers span the pool's: the tiles' arrive inside their range. On the routed top two entry-clock buffers of
+  queue 2 went to SLVT, taking the spread from 100.2 to 95.2 ps ("Skew trim").
 
-The final stage, which reads the third round's database, stops too if any signal net has no wires.
+The final stage, which reads the fourth round's database, stops too if any signal net has no wires.
 
 The first pass ended after the clock tree with a global route that overflowed
 (``runs/records/top_backend_first.rst``). ``runs/records/top_route.rst`` gives the causes, the fixes, the tile
