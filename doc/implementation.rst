@@ -297,8 +297,8 @@ After each repair the stage reroutes incrementally, routes the whole design agai
 if any remains. Detailed routing runs
 on fourteen threads with no iteration limit and writes the database after each iteration.
 
-The ECO (``flow/eco.tcl`` for its first two rounds) works on the routed database in four rounds, each a stage of its own. Each extracts
-its input's wires in a session of its own, times the changed nets on placement estimates and the rest on the extracted
+The ECO (``flow/eco.tcl`` for its first two rounds) works on the routed database in four rounds, each a stage of its
+own. Each extracts its input's wires in a session of its own, times the changed nets on placement estimates and the rest on the extracted
 wires, reads the SDC again so that the port budgets count from the mean clock arrival on those wires (as sign-off's
 do; read before, they showed +1.2 ps of hold at FF where sign-off found -3.5 ps), and stops if the timing got worse,
 keeping that database under another name for reading.
