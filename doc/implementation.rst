@@ -298,10 +298,10 @@ if any remains. Detailed routing runs
 on fourteen threads with no iteration limit and writes the database after each iteration.
 
 The ECO (``flow/eco.tcl`` for its first two rounds) works on the routed database in four rounds, each a stage of its
-own. Each extracts its input's wires in a session of its own, times the changed nets on placement estimates and the rest on the extracted
-wires, reads the SDC again so that the port budgets count from the mean clock arrival on those wires (as sign-off's
-do; read before, they showed +1.2 ps of hold at FF where sign-off found -3.5 ps), and stops if the timing got worse,
-keeping that database under another name for reading.
+own. Each extracts its input's wires in a session of its own, times the changed nets on placement estimates and the
+rest on the extracted wires, reads the SDC again so that the port budgets count from the mean clock arrival on those
+wires (as sign-off's do; read before, they showed +1.2 ps of hold at FF where sign-off found -3.5 ps), and stops if
+the timing got worse, keeping that database under another name for reading.
 
 - The first round, ``6_4_eco`` (``make eco-top``), changes no wire. It repairs setup with threshold-voltage swaps
   alone, then swaps to SLVT each clock gate whose enable still misses setup (the repairs may not use clock gates, and
