@@ -18,31 +18,35 @@ flow scripts and the sign-off configuration from which ``make signoff`` rebuilds
 Verdicts
 ~~~~~~~~
 
-Release 1.0 has not been made. The pool is not signed off at the commit that these notes describe:
+Release 1.0 has not been made: its release run, one ``make signoff`` from a clean checkout, has not been run. On the
+build that these notes describe (records in ``runs/records/top_closure.rst``):
 
 - ``sfu_tile``: SIGNOFF PASS on its rebuilt layout, 104.004 x 68.04 um, routed on M2 to M5: setup +62.2 ps at SS,
   hold +1.8 ps at FF, figures in ``runs/signoff.csv`` (27 checks passed when recorded; 28 on sign-off 1.6d, on a
-  rebuild from the committed files with the same figures). An earlier database of the rebuild had failed on 17 open
-  nets that a threshold-only ECO left, which the ECO stage now routes again.
-- ``sfu_top`` was rebuilt on the new tile with its spine raised to 81.0 um (die 436.266 x 225.18 um), routed to no
-  violations, and closed by three ECO rounds on the routed database (threshold-voltage swaps in place; 67 slew and 7
-  hold buffers routed to no violations; drivers of the last slew violations swapped in place). Its sign-off run,
-  ``signoff run signoff/sfu_top.toml --record``, ended SIGNOFF OPEN: 28 checks passed, among them slack (setup +5.1 ps
-  at SS, hold +4.0 ps at FF), routing, LVS, DRC and clocks; electrical is open on 3 pins over the 320 ps slew limit
-  (``runs/records/top_closure.rst``).
+  rebuild from the committed files with the same figures).
+- ``sfu_top``: SIGNOFF PASS, 29 checks passed (``signoff run signoff/sfu_top.toml --record``): setup +5.9 ps at SS,
+  hold +3.8 ps at FF, no pin over its slew limit, 48.81 mW, die 436.266 x 225.18 um. It was routed to no violations
+  and closed by four ECO rounds on the routed database: threshold-voltage swaps in place; 67 slew and 7 hold buffers
+  routed to no violations; swaps and two repeaters for the last three slew pins, with the clock branch of dispatch
+  word 3 balanced back to its arrival; and a skew trim by two swaps in place.
 
-No ``make signoff`` from a clean checkout and no ``signoff run --release`` has been run.
+No ``signoff run --release`` has been run, since one own check fails.
 
 Open items
 ~~~~~~~~~~
 
 Every item below stands in ``signoff/pending`` with its figure.
 
-The rows of ``signoff/pending`` hold this build's figures: the top's electrical item (3 slew pins, worst 333.4 ps on
-``wire2673/A``, and the gated clock of dispatch word 3), and three own checks on the final files: flat timing (hold at
-FF -11.2 ps at the request ports, which sign-off's hierarchical slack passes), skew (100.2 ps at SS against 100 ps)
-and the scan simulation (9,256 of 9,259 flip-flops counted in the chains). The power ratio passes (4.55% for the standard
-cells alone, 11.87% with the SRAMs, at TT); its bench now models the LVT and SLVT clock gates that the ECO uses.
+- Flat timing, hold (own check, ``make flat-timing``): -12.5 ps at FF in func on 275 endpoints and -7.1 ps in
+  shift. The worst are the request entries of the core ports: the flat session counts the port budgets from the mean
+  clock arrival over all the pool's registers, the tiles' among them, while the top was closed against the mean over
+  its own registers. Paths from the tiles into the result buffers fail flat by up to 2.4 ps, which the tile's timing
+  view times later than its netlist. The fix is a hold repair of the top with margins on those paths (about 17 ps and
+  6 ps); it has not been run. Setup (+17.9 ps) and skew (95.2 ps at SS, 61.2 ps at FF) pass.
+
+The other own checks pass on the same files: floorplan, reset simulation, scan simulation (all 9,259 of the top's
+flip-flops in its chains), SLVT share (tile 0.71%, top 0.78%) and the power ratio (4.56% for the standard cells
+alone, 11.87% with the SRAMs, at TT).
 
 Release run
 ~~~~~~~~~~~
