@@ -233,15 +233,14 @@ line in ``build/checks/summary.txt``. Each fails when a file is missing.
 ``make floorplan-final``, ``reset-sim-final``, ``scan-sim-final``, ``slvt-share-final``
    The floorplan, reset, scan and SLVT checks above on the final files.
 
-On the tile's final files reset-sim passed from X and zero starts (24 s), scan-sim shifted all four chains through the
-1,873 flip-flops (67 s), and the SLVT share is 0.23%. ``floorplan-final`` fails on the tile at 64.5% utilization
-against the band of 55% to 63% around the specification's 60%. On the final files of both levels, after the top's
-detailed routing stopped at its second iteration (``make own-checks THREADS=4``, ``runs/records/top_route.rst``):
-flat timing fails (func setup -203.4 ps at SS on 10 endpoints behind the long ``scan_in`` wires, hold -7.4 ps at FF
-on 11 endpoints) and so does the skew across the hierarchy at SS (116.9 ps against 100; 57.9 ps at FF); the power
-ratio passes (see "Power" below); on the top,
-``floorplan-final`` passes (channels 8.1 um), reset-sim passes from X and zero, scan-sim shifts all nine chains
-through 9,259 flip-flops, and the SLVT share is 0.11%.
+On the final files of this build, the top after its fourth ECO round and the tile of its signed-off build (``make
+own-checks CHECK_JOBS=2``, record "Sign-off after the repeaters"): flat timing passes setup (+17.9 ps at SS in func)
+and skew (95.2 ps at SS, 61.2 ps at FF) and fails hold at FF (-12.5 ps in func on 275 endpoints, -7.1 ps in shift),
+at the core request ports, whose budgets the flat session counts from the mean arrival over all the pool's
+registers, and on paths from the tiles into the result buffers (-2.4 ps); the power ratio passes (see "Power"
+below); ``floorplan-final`` passes (tile 60.4% utilization, top channels 4.0 to 4.1 um); reset-sim passes from X and
+zero on both netlists; scan-sim shifts all chains through 1,873 and 9,259 flip-flops; and the SLVT share is 0.71% in
+the tile and 0.78% in the top.
 
 Power
 -----
@@ -265,13 +264,13 @@ idle and workload dumps swapped it failed.
      - SRAMs
    * - ``test=workload``
      - 5,470 to 6,750 ns, 1,024 cycles of sustained two-pass load on all eight cores
-     - 99.455 mW
-     - 13.158 mW
+     - 105.197 mW
+     - 13.888 mW
      - 12 mW, counted as 3 mW each
    * - ``test=idle``
      - 5,511.25 to 8,071.25 ns, 2,048 cycles after the table load, clocks running and no requests
-     - 4.219 mW
-     - 3.314 mW
+     - 4.792 mW
+     - 3.857 mW
      - 9.124 mW, by their Liberty
 
 The standard cells are the total that OpenSTA reports less the SRAMs' Liberty figure. At full load the SRAMs count the
@@ -288,25 +287,26 @@ specification's 3 mW each in place of their Liberty figure. In idle they count w
      - Full load
      - Ratio (limit 15%)
    * - Standard cells, the specification's measure
-     - 4.219 mW
-     - 99.455 mW
-     - 4.24%
+     - 4.792 mW
+     - 105.197 mW
+     - 4.56%
    * - With the four SRAMs (estimate)
-     - 13.343 mW
-     - 111.455 mW
-     - 11.97%
+     - 13.916 mW
+     - 117.197 mW
+     - 11.87%
 
-These figures come from ``make own-checks THREADS=4`` on the final files of both levels, after the top's detailed
-routing stopped at its second iteration (run record "Top routed"). The clock network is 3.31 mW of the 4.22 mW of idle
-standard-cell power, and the SRAMs are 9.12 mW of the 13.34 mW of idle power with them. The script reports only the
-totals of the pool, so the split between the tiles and the top's own cells in these windows is not known.
+These figures come from ``make own-checks CHECK_JOBS=2`` on the final files of both levels: the top after its fourth
+ECO round, the tile of its signed-off build (record "Sign-off after the repeaters"). The clock network is 3.86 mW of
+the 4.79 mW of idle standard-cell power, and the SRAMs are 9.12 mW of the 13.92 mW of idle power with them. The script
+reports only the totals of the pool, so the split between the tiles and the top's own cells in these windows is not
+known.
 
-Sign-off's power check gives a different figure, 46.88 mW for the top, in the top's sign-off run on the same final
-database (``signoff run signoff/sfu_top.toml``, run record "Top routed"). It is also at TT with extracted parasitics
-and without glitches, but it is not a full-load figure. Its activity is the average of the whole ``test=workload``
-run, 6,960 ns (5,568 cycles), simulated on the top's final netlist with the tiles as RTL. In that run the coefficient
+Sign-off's power check gives a different figure, 48.81 mW for the top, in the top's sign-off run on the same final
+database (``signoff run signoff/sfu_top.toml --record``, same record). It is also at TT with extracted parasitics and
+without glitches, but it is not a full-load figure. Its activity is the average of the whole ``test=workload`` run,
+6,960 ns (5,568 cycles), simulated on the top's final netlist with the tiles as RTL. In that run the coefficient
 table is loaded over AXI4-Lite until cycle 4,277, and the cores load the pool from then until about cycle 5,500, about
-22% of the run. The check counts the parts as follows:
+22% of the run. The check reports its total and the macros' share (``report.json`` of the run); the parts are:
 
 .. list-table:: Sign-off power of the top, ``test=workload``, TT
    :header-rows: 1
@@ -316,22 +316,23 @@ table is loaded over AXI4-Lite until cycle 4,277, and the cores load the pool fr
      - Power
      - How it is counted
    * - Top standard cells
-     - 7.59 mW
-     - From the run's activity
+     - 9.34 mW
+     - From the run's activity: the total less the macros' 39.47 mW
    * - Four SRAMs (estimate)
      - 21.18 mW
-     - Their Liberty figure (2.29 mW each) plus the 3 mW each that the top's sign-off limits add
+     - Their Liberty figure (about 2.29 mW each) plus the 3 mW each that the top's sign-off limits add: the macros'
+       39.47 mW less the tiles' 18.30 mW
    * - Eight tiles
-     - 18.11 mW
-     - 2.264 mW each, the tile's own sign-off run (``signoff run signoff/sfu_tile.toml``), which takes the activity of
+     - 18.30 mW
+     - 2.287 mW each, the tile's own sign-off run (``signoff run signoff/sfu_tile.toml``), which takes the activity of
        ``u_tile0`` in the same run
    * - Total
-     - 46.88 mW
+     - 48.81 mW
      -
 
-The standard cells of the two runs are consistent once the time spent at load is allowed for. Sign-off's 25.70 mW of
-standard cells (7.59 mW at the top and 18.11 mW in the tiles) is close to the two windows of ``make power-ratio``
-weighted by time, about 25.2 mW (22% of 99.46 mW and 78% of 4.22 mW). The table load is not idle, so this is a rough
+The standard cells of the two runs are consistent once the time spent at load is allowed for. Sign-off's 27.64 mW of
+standard cells (9.34 mW at the top and 18.30 mW in the tiles) is close to the two windows of ``make power-ratio``
+weighted by time, about 26.9 mW (22% of 105.20 mW and 78% of 4.79 mW). The table load is not idle, so this is a rough
 check only. The SRAMs differ because sign-off adds the 3 mW to their Liberty figure, where ``make power-ratio`` counts
 3 mW in its place. Sign-off's static drop check uses the sign-off figure, and the idle ratio is taken from ``make
 power-ratio`` alone.
