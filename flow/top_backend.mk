@@ -6,7 +6,7 @@ TOP_WORK := $(FLOW_WORK)/sfu_top
 TOP_TILE_WORK := $(FLOW_WORK)/sfu_tile
 TOP_KIT := $(FLOW_HOME)/platforms/asap7
 
-.PHONY: cts-top grt-top route-top eco-top eco2-top eco3-top eco4-top final-top gds-top backend-top
+.PHONY: cts-top grt-top route-top eco-top eco2-top eco3-top eco4-top eco5-top final-top gds-top backend-top
 
 cts-top: $(TOP_WORK)/6_1_cts.odb
 grt-top: $(TOP_WORK)/6_2_grt.odb
@@ -15,6 +15,7 @@ eco-top: $(TOP_WORK)/6_4_eco.odb
 eco2-top: $(TOP_WORK)/6_5_eco.odb
 eco3-top: $(TOP_WORK)/6_6_eco.odb
 eco4-top: $(TOP_WORK)/6_7_eco.odb
+eco5-top: $(TOP_WORK)/6_8_eco.odb
 final-top: $(TOP_WORK)/6_final.odb
 gds-top: $(TOP_WORK)/6_final.gds
 backend-top: gds-top
@@ -30,20 +31,24 @@ $(eval $(call stage,sfu_top,6_4_eco,flow/eco.tcl,$(TOP_WORK)/6_3_route.odb flow/
 # The first ECO round swaps cells in place and keeps every wire; the second repairs slew, capacitance and hold on the
 # first round's extracted wires and routes what it changes; the third swaps the drivers of pins that the second
 # round's route left over their slew limit, gives a repeater to each net that a swap does not bring within it, and
-# routes those nets; the fourth trims the clock skew by swaps in place. The final database is made from the fourth.
+# routes those nets; the fourth trims the clock skew by swaps in place; the fifth repairs hold with a margin on the
+# paths from the ports and the macros, for the pool's flat timing, and routes its buffers. The final database is made
+# from the fifth.
 $(eval $(call stage,sfu_top,6_5_eco,flow/eco.tcl,$(TOP_WORK)/6_4_eco.odb flow/corners.tcl flow/route_check.tcl \
   constraints/sfu_top.sdc $(TILE_VIEWS)))
 $(eval $(call stage,sfu_top,6_6_eco,flow/eco_slew.tcl,$(TOP_WORK)/6_5_eco.odb $(TOP_WORK)/6_5_eco.spef flow/corners.tcl flow/route_check.tcl flow/eco_route.tcl \
   constraints/sfu_top.sdc $(TILE_VIEWS)))
 $(eval $(call stage,sfu_top,6_7_eco,flow/eco_skew.tcl,$(TOP_WORK)/6_6_eco.odb flow/corners.tcl flow/route_check.tcl \
   constraints/sfu_top.sdc $(TILE_VIEWS)))
-$(eval $(call stage,sfu_top,6_final,flow/top_finish.tcl,$(TOP_WORK)/6_7_eco.odb flow/corners.tcl flow/route_check.tcl \
+$(eval $(call stage,sfu_top,6_8_eco,flow/eco_hold.tcl,$(TOP_WORK)/6_7_eco.odb flow/corners.tcl flow/route_check.tcl flow/eco_route.tcl \
+  constraints/sfu_top.sdc $(TILE_VIEWS)))
+$(eval $(call stage,sfu_top,6_final,flow/top_finish.tcl,$(TOP_WORK)/6_8_eco.odb flow/corners.tcl flow/route_check.tcl \
   constraints/sfu_top.sdc $(TILE_VIEWS)))
 
 $(foreach stage,6_1_cts 6_2_grt 6_final,$(eval $(TOP_WORK)/$(stage).odb: FLOW_THREADS := $(TOP_BACKEND_THREADS)))
 
 # Detailed routing, and the ECO's, runs alone, on fourteen threads.
-$(TOP_WORK)/6_3_route.odb $(TOP_WORK)/6_4_eco.odb $(TOP_WORK)/6_5_eco.odb $(TOP_WORK)/6_6_eco.odb: FLOW_THREADS := 14
+$(TOP_WORK)/6_3_route.odb $(TOP_WORK)/6_4_eco.odb $(TOP_WORK)/6_5_eco.odb $(TOP_WORK)/6_6_eco.odb $(TOP_WORK)/6_8_eco.odb: FLOW_THREADS := 14
 $(TOP_WORK)/6_7_eco.odb: FLOW_THREADS := $(TOP_BACKEND_THREADS)
 
 $(TOP_WORK)/6_final.def $(TOP_WORK)/6_final.v $(TOP_WORK)/6_final.spef: $(TOP_WORK)/6_final.odb

@@ -29,16 +29,16 @@ sfu_top,bench_stall_reads_set,4
 sfu_top,bench_window_end_ns,6750
 sfu_top,bench_window_start_ns,5470
 sfu_top,bench_worst_wait_cycles,73
-sfu_top,cell_area_um2,7975.26
+sfu_top,cell_area_um2,7985.03
 sfu_top,core_area_um2,92946.3
 sfu_top,die_area_um2,98238.4
 sfu_top,excepted_endpoints,8
 sfu_top,exceptions,6
-sfu_top,hold_slack_ns,0.003762
+sfu_top,hold_slack_ns,0.004452
 sfu_top,max_delays_ns,3.75
 sfu_top,period_ns,1.25
-sfu_top,power_mw,48.8136
-sfu_top,setup_slack_ns,0.005947
+sfu_top,power_mw,48.8244
+sfu_top,setup_slack_ns,0.004937
 sfu_top,synth_cells,31194
 sfu_top,timed_endpoints,47852
-sfu_top,wire_length_um,1.10285e+06
+sfu_top,wire_length_um,1.10294e+06
