@@ -333,7 +333,13 @@ the timing got worse, keeping that database under another name for reading.
   registers span the pool's: the tiles' arrive inside their range. On the routed top two entry-clock buffers of
   queue 2 went to SLVT, taking the spread from 100.2 to 95.2 ps ("Skew trim").
 
-The final stage, which reads the fourth round's database, stops too if any signal net has no wires.
+- The fifth round, ``6_8_eco`` (``flow/eco_hold.tcl``, ``make eco5-top``), repairs hold at FF with a 17 ps margin on
+  the paths that no register launches, for the pool's flat timing, whose port budgets count from the mean over all
+  the pool's registers, and routes its buffers with the second round's steps. On the routed top it added 134
+  buffers, routed to 0 violations in 61 minutes; the margin came out at 9.9 ps, and the tiles' paths were left out,
+  since the tiles' timing view is sequential ("Hold margin for the pool's flat timing").
+
+The final stage, which reads the fifth round's database, stops too if any signal net has no wires.
 
 The first pass ended after the clock tree with a global route that overflowed
 (``runs/records/top_backend_first.rst``). ``runs/records/top_route.rst`` gives the causes, the fixes, the tile

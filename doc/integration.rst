@@ -3,7 +3,7 @@ Integration notes
 
 The pool is handed to chip integration as one routed hard macro, ``sfu_top``, which contains the eight ``sfu_tile``
 copies and the four coefficient SRAMs. These are the views for release 1.0, built from the final databases of both
-levels. Both levels pass sign-off on that build (``sfu_tile`` and ``sfu_top`` SIGNOFF PASS), but one of the
+levels (the top after its fifth ECO round). Both levels pass sign-off on that build (``sfu_tile`` and ``sfu_top`` SIGNOFF PASS), but one of the
 project's own checks fails: timed flat, the pool misses hold at FF at its request ports and on paths from the tiles
 into the result buffers, as "Port budgets" below says. The release run from a clean checkout has not been made. The
 README's status table gives the state of each level, and every open item stands in the sign-off pending list with
@@ -202,9 +202,9 @@ set in the constraints chapter and hold in both SDC files.
 
 Open item: the top was closed with the tiles as macros, so its flow and its sign-off count the budgets from the mean
 arrival over the top's own registers. Counted over all the pool's registers, the tiles' included, which arrive
-earlier, the minimum input delay of 0 at the core request ports misses hold at FF by up to 12.5 ps (the flat timing
-check of this build, on ``g_port[1]``'s request entries), and by 7.1 ps in shift. Until that is closed, deliver the
-request inputs at least 13 ps after the mean clock arrival of the pool's registers at FF, or time the pool flat with
+earlier, the minimum input delay of 0 at the core request ports misses hold at FF by up to 6.2 ps (the flat timing
+check of this build, on ``g_port[0]``'s request entries), and by 2.4 ps in shift. Until that is closed, deliver the
+request inputs at least 7 ps after the mean clock arrival of the pool's registers at FF, or time the pool flat with
 its netlists and parasitics as described above.
 
 .. list-table:: Port budgets
@@ -324,7 +324,7 @@ configuration port", gives the address map and the order between table writes an
 Power
 -----
 
-The figures come from ``make power-ratio`` on the final files of both levels (the fourth ECO round's top), at the
+The figures come from ``make power-ratio`` on the final files of both levels (the fifth ECO round's top), at the
 typical corner (TT) with extracted parasitics: the testbench's ``test=workload`` window of 1,024 cycles at four
 results a cycle and its ``test=idle`` window of 2,048 cycles with the clocks running and no requests, each simulated
 on the final netlists. The SRAM figures are estimates, since they rest on the kit's typical-only SRAM model.
@@ -338,7 +338,7 @@ on the final netlists. The SRAM figures are estimates, since they rest on the ki
      - Value
    * - Standard-cell power at full load
      - ``test=workload``
-     - 105.197 mW
+     - 105.216 mW
    * - Clock network at full load
      - ``test=workload``
      - 13.888 mW
@@ -356,12 +356,12 @@ on the final netlists. The SRAM figures are estimates, since they rest on the ki
      - 9.124 mW for the four, by their Liberty
    * - Idle to full-load ratio, standard cells (limit 15%)
      - both
-     - 4.56%
+     - 4.55%
    * - Idle to full-load ratio with the SRAMs (estimate)
      - both
-     - 11.87% (13.916 against 117.197 mW)
+     - 11.87% (13.916 against 117.216 mW)
 
-Sign-off's power check gives 48.81 mW for the top on the same database. That figure is the average over the whole
+Sign-off's power check gives 48.82 mW for the top on the same database. That figure is the average over the whole
 ``test=workload`` run, most of which is the table load and the ramp before full load, and it counts each SRAM at
 its Liberty figure plus 3 mW and each tile at its own sign-off run's 2.287 mW. The verification chapter's "Power"
 section reconciles the two.

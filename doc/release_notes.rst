@@ -24,11 +24,12 @@ build that these notes describe (records in ``runs/records/top_closure.rst``):
 - ``sfu_tile``: SIGNOFF PASS on its rebuilt layout, 104.004 x 68.04 um, routed on M2 to M5: setup +62.2 ps at SS,
   hold +1.8 ps at FF, figures in ``runs/signoff.csv`` (27 checks passed when recorded; 28 on sign-off 1.6d, on a
   rebuild from the committed files with the same figures).
-- ``sfu_top``: SIGNOFF PASS, 29 checks passed (``signoff run signoff/sfu_top.toml --record``): setup +5.9 ps at SS,
-  hold +3.8 ps at FF, no pin over its slew limit, 48.81 mW, die 436.266 x 225.18 um. It was routed to no violations
-  and closed by four ECO rounds on the routed database: threshold-voltage swaps in place; 67 slew and 7 hold buffers
+- ``sfu_top``: SIGNOFF PASS, 29 checks passed (``signoff run signoff/sfu_top.toml --record``): setup +4.9 ps at SS,
+  hold +4.5 ps at FF, no pin over its slew limit, 48.82 mW, die 436.266 x 225.18 um. It was routed to no violations
+  and closed by five ECO rounds on the routed database: threshold-voltage swaps in place; 67 slew and 7 hold buffers
   routed to no violations; swaps and two repeaters for the last three slew pins, with the clock branch of dispatch
-  word 3 balanced back to its arrival; and a skew trim by two swaps in place.
+  word 3 balanced back to its arrival; a skew trim by two swaps in place; and 134 hold buffers with a 17 ps margin
+  on the paths from the ports, routed to no violations.
 
 No ``signoff run --release`` has been run, since one own check fails.
 
@@ -37,15 +38,15 @@ Open items
 
 Every item below stands in ``signoff/pending`` with its figure.
 
-- Flat timing, hold (own check, ``make flat-timing``): -12.5 ps at FF in func on 275 endpoints and -7.1 ps in
-  shift. The worst are the request entries of the core ports: the flat session counts the port budgets from the mean
+- Flat timing, hold (own check, ``make flat-timing``): -6.2 ps at FF in func on 122 endpoints and -2.4 ps in
+  shift (-12.5 and -7.1 ps before the fifth ECO round). The worst are the request entries of the core ports: the flat session counts the port budgets from the mean
   clock arrival over all the pool's registers, the tiles' among them, while the top was closed against the mean over
   its own registers. Paths from the tiles into the result buffers fail flat by up to 2.4 ps, which the tile's timing
-  view times later than its netlist. The fix is a hold repair of the top with margins on those paths (about 17 ps and
-  6 ps); it has not been run. Setup (+17.9 ps) and skew (95.2 ps at SS, 61.2 ps at FF) pass.
+  view times later than its netlist. The fifth ECO round's margin of 17 ps came out at 9.9 ps
+  once routed, and its false path left the tiles' paths out; a margin of about 25 ps on both is the next attempt. Setup (+17.9 ps) and skew (95.2 ps at SS, 61.2 ps at FF) pass.
 
 The other own checks pass on the same files: floorplan, reset simulation, scan simulation (all 9,259 of the top's
-flip-flops in its chains), SLVT share (tile 0.71%, top 0.78%) and the power ratio (4.56% for the standard cells
+flip-flops in its chains), SLVT share (tile 0.71%, top 0.78%) and the power ratio (4.55% for the standard cells
 alone, 11.87% with the SRAMs, at TT).
 
 Release run

@@ -233,14 +233,16 @@ line in ``build/checks/summary.txt``. Each fails when a file is missing.
 ``make floorplan-final``, ``reset-sim-final``, ``scan-sim-final``, ``slvt-share-final``
    The floorplan, reset, scan and SLVT checks above on the final files.
 
-On the final files of this build, the top after its fourth ECO round and the tile of its signed-off build (``make
+On the final files of the top after its fourth ECO round and the tile of its signed-off build (``make
 own-checks CHECK_JOBS=2``, record "Sign-off after the repeaters"): flat timing passes setup (+17.9 ps at SS in func)
 and skew (95.2 ps at SS, 61.2 ps at FF) and fails hold at FF (-12.5 ps in func on 275 endpoints, -7.1 ps in shift),
 at the core request ports, whose budgets the flat session counts from the mean arrival over all the pool's
 registers, and on paths from the tiles into the result buffers (-2.4 ps); the power ratio passes (see "Power"
 below); ``floorplan-final`` passes (tile 60.4% utilization, top channels 4.0 to 4.1 um); reset-sim passes from X and
 zero on both netlists; scan-sim shifts all chains through 1,873 and 9,259 flip-flops; and the SLVT share is 0.71% in
-the tile and 0.78% in the top.
+the tile and 0.78% in the top. After the fifth ECO round (``make own-checks CHECK_JOBS=4``, record "Hold margin
+for the pool's flat timing") flat hold improved to -6.2 ps in func and -2.4 ps in shift, still failing, the power
+ratio is 4.55% (105.216 mW at full load), and every other result is the same.
 
 Power
 -----

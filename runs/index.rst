@@ -200,6 +200,15 @@ cell area leaves out fill. Empty cells were not measured at that stage.
      -
      - 0
      - 7,975
+   * - :doc:`records/top_closure` (hold margin round)
+     - sfu_top
+     - fifth ECO round, 134 hold buffers routed, final database, sign-off PASS
+     - +4.9
+     - 0
+     - +4.5
+     -
+     - 0
+     - 7,985
 
 Runs without layout figures: :doc:`records/tile_gatesim_first` (the tile's first gate-level bench, failed on RTL
 assertions judged before reset).
@@ -215,6 +224,6 @@ was finished, extracted, streamed and run through sign-off, which it does not pa
 The picture ``sfu_tile_place.png`` shows the tile of the first placement run with its units in colour, and
 ``sfu_top_place.png`` the top placed for ``records/top_route``: the eight tile outlines, the four SRAMs near the
 spine's ends, the AXI4-Lite slave at the west end and the top's units in colour (``make images``). ``sfu_tile_route.png`` shows the routed tile's wires on M2 to M6 (``make route-images``),
-with its pin edge at the top. ``sfu_top_route.png`` shows the routed top after its four ECO rounds (this build's final GDS): its own wires and straps
+with its pin edge at the top. ``sfu_top_route.png`` shows the routed top after its five ECO rounds (this build's final GDS): its own wires and straps
 over the eight tile outlines, the spine's wiring in the middle and the core ports' nets crossing the inner tile columns
 on M6 and M7.

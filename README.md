@@ -6,7 +6,7 @@ scoreboards. It is built on ASAP7 at 800 MHz as eight hardened `sfu_tile` copies
 the request network, four dispatch lanes with their coefficient SRAMs, tile assignment, result return, the global stall
 and an AXI4-Lite configuration port. Chip integration takes the routed pool as one hard macro (`doc/integration.rst`).
 
-![Routed pool of this build after its four ECO rounds: the top's own wires and straps over the eight tile outlines](runs/sfu_top_route.png)
+![Routed pool of this build after its five ECO rounds: the top's own wires and straps over the eight tile outlines](runs/sfu_top_route.png)
 
 The specification is in [doc/](doc/index.rst): the design and its floorplan in `doc/specification.rst`, the ports and
 registers in `doc/interface.rst`, the arithmetic in `doc/numerics.rst`, the constraints in `doc/constraints.rst`, the
@@ -26,23 +26,25 @@ release run has been made, so release 1.0 is not made.
   kept on M2 to M5, so that the top can cross it on M6. Setup +62.2 ps at SS, hold +1.8 ps at FF (extracted, 5% OCV),
   0 router violations, DRC and LVS clean as sign-off judges them, 2.29 mW; figures in `runs/signoff.csv`.
 - The top, `sfu_top`, is signed off: `signoff run signoff/sfu_top.toml --record` gave **SIGNOFF PASS** (29 checks
-  passed, the rest not applicable) with setup +5.9 ps at SS, hold +3.8 ps at FF, no pin over its slew limit, 48.81 mW,
+  passed, the rest not applicable) with setup +4.9 ps at SS, hold +4.5 ps at FF, no pin over its slew limit, 48.82 mW,
   on a die of 436.266 x 225.18 um (98,238 um2). Its detailed route ended with no violations after five iterations
-  (1 h 57 min on fourteen threads), and four ECO rounds closed it on the routed database: threshold-voltage swaps in
+  (1 h 57 min on fourteen threads), and five ECO rounds closed it on the routed database: threshold-voltage swaps in
   place; 67 slew and 7 hold buffers routed to no violations; swaps and two repeaters (one after the clock gate of
-  dispatch word 3, balanced back to its branch's arrival) for the last three slew pins; and a skew trim by two swaps.
+  dispatch word 3, balanced back to its branch's arrival) for the last three slew pins; a skew trim by two swaps; and
+  134 hold buffers with a 17 ps margin on the paths from the ports and macros, routed to no violations.
   Records in `runs/records/top_closure.rst`.
 - The own checks on this build's final files (`make own-checks`): floorplan, reset, scan (all 9,259 of the top's
   flip-flops in its chains), SLVT share and the power ratio pass, and flat timing passes setup (+17.9 ps) and skew
-  (95.2 ps at SS). It fails hold at FF: -12.5 ps at the request ports, where the flat session counts the port budgets
-  from the mean arrival over all the pool's registers while the top was closed against its own registers' mean, and
-  -2.4 ps on paths from the tiles into the result buffers. This stands in `signoff/pending`.
+  (95.2 ps at SS). It fails hold at FF: -6.2 ps at the request ports (-12.5 ps before the fifth ECO round), where the
+  flat session counts the port budgets from the mean arrival over all the pool's registers while the top was closed
+  against its own registers' mean, and -2.4 ps on paths from the tiles into the result buffers, which the fifth round
+  left out by mistake. This stands in `signoff/pending`.
 - `make handoff` wrote the pool's views from these databases into `build/handoff/` (`doc/integration.rst`).
 - Not done: `make signoff` from a clean checkout (the release run), and therefore `signoff run --release`.
 
 The figures come from one build in the build folder. The tile and the top up to its second ECO round were made by the
 scripts of commit 4abc9a7, which this commit keeps unchanged for those stages; the third ECO round by the script of
-48de090, the fourth by that of cb8d772, and the final database, GDS, views, sign-off run and own checks from them in
+48de090, the fourth by that of cb8d772, the fifth by that of the landing commit, and the final database, GDS, views, sign-off run and own checks from them in
 this session. No clean-checkout run of the whole flow has been made on these commits.
 
 Each figure below names the run that made it. Records are in [runs/](runs/index.rst); this session's are in
@@ -58,16 +60,16 @@ Each figure below names the run that made it. Records are in [runs/](runs/index.
 | Every result bit-exact to the model | 12 bench runs and 4 tile-test tables pass | `make bench`, `make tile-test` | met |
 | Coverage at least 90% of lines and branches | 100%, both levels | sign-off coverage, in CI | met |
 | Bench on netlists from random starts | tile and top: synthesized and final netlists pass | sign-off gatesim (tile: 24 of 24; top: 24 of 24, this build) | met |
-| core_clk 800 MHz at SS, 0.63 V, 100 C, 5% OCV | tile: +62.2 ps setup at SS, +1.8 ps hold at FF; top: +5.9 ps setup, +3.8 ps hold (this build) | sign-off slack | met |
+| core_clk 800 MHz at SS, 0.63 V, 100 C, 5% OCV | tile: +62.2 ps setup at SS, +1.8 ps hold at FF; top: +4.9 ps setup, +4.5 ps hold (this build) | sign-off slack | met |
 | Static IR drop 1% tile, 2% top | tile and top pass (this build) | sign-off ir | met |
 | DRC, LVS | tile and top pass (this build) | sign-off drc, lvs | met |
 | Tile utilization 60% | 60.4% of the routed tile's core (before the rebuild: 64.5%) | `make floorplan-final` on this build's final tile | met |
 | SLVT at most 35% of each level's cells | tile 0.71%, top 0.78% (this build) | `make slvt-share-final` | met |
 | Skew within core_clk at most 100 ps across the hierarchy | 95.2 ps at SS, 61.2 ps at FF (this build) | `make flat-timing` | met |
-| Setup and hold across the hierarchy, timed flat (own check) | setup +17.9 ps at SS; hold -12.5 ps at FF in func, -7.1 ps in shift (this build) | `make flat-timing` | missed: hold, in `signoff/pending` |
-| Idle standard-cell power at most 15% of full load | 4.56% (idle 4.79 mW, full load 105.20 mW, TT); with the four SRAMs 11.87% (13.92 mW against 117.20 mW, an estimate) (this build) | `make power-ratio` | met |
+| Setup and hold across the hierarchy, timed flat (own check) | setup +17.8 ps at SS; hold -6.2 ps at FF in func, -2.4 ps in shift (this build) | `make flat-timing` | missed: hold, in `signoff/pending` |
+| Idle standard-cell power at most 15% of full load | 4.55% (idle 4.79 mW, full load 105.22 mW, TT); with the four SRAMs 11.87% (13.92 mW against 117.22 mW, an estimate) (this build) | `make power-ratio` | met |
 | Tile die at most 7,300 um2, top die at most 99,000 um2 (limits' goals) | 7,076 um2 and 98,238 um2 | floorplans of this commit | met |
-| Top routed, GDS, signed off | routed to 0 violations, four ECO rounds, GDS; SIGNOFF PASS, 29 checks passed (this build) | `signoff run signoff/sfu_top.toml --record`, `runs/records/top_closure.rst` | met |
+| Top routed, GDS, signed off | routed to 0 violations, five ECO rounds, GDS; SIGNOFF PASS, 29 checks passed (this build) | `signoff run signoff/sfu_top.toml --record`, `runs/records/top_closure.rst` | met |
 | About 255,000 cells, the estimate of 183,000 corrected from synthesis (specification, "Budgets") | 255,026 at synthesis (eight tiles of 27,979, top 31,194) | `make synth-tile synth-top` | estimate corrected, no function cut |
 | Channels between tiles at most 12 um | 4.0 to 4.1 um | `make check-floorplan` on this commit's placed top | met |
 
