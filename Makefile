@@ -48,20 +48,28 @@ ci-function:
 # Rebuild both levels from the sources to GDS, run the sign-off command on each and the project's own checks on the
 # final files, and write the hand-off views. Every step runs, and the target fails if any of them failed.
 # signoff exits 0 on SIGNOFF OPEN too, so each level passes only on the verdict that its run printed.
+# The tile's sign-off runs beside the top's flow, and the own checks beside the top's sign-off, on thread counts
+# that together keep to the machine's fifteen cores but for the first minutes of the top's detailed route.
+SIGNOFF_TILE_JOBS ?= 6
+SIGNOFF_TOP_JOBS ?= 10
+SIGNOFF_CHECK_JOBS ?= 4
 signoff:
 	@mkdir -p $(BUILD)/signoff; failed=""; \
 	$(MAKE) --no-print-directory gds-tile views-tile || failed="$$failed tile-flow"; \
-	$(SIGNOFF) run signoff/sfu_tile.toml -j $(BACKEND_THREADS) --out $(BUILD)/signoff/sfu_tile 2>&1 \
-	  | tee $(BUILD)/signoff/sfu_tile.log; \
+	$(SIGNOFF) run signoff/sfu_tile.toml -j $(SIGNOFF_TILE_JOBS) --out $(BUILD)/signoff/sfu_tile \
+	  > $(BUILD)/signoff/sfu_tile.log 2>&1 & tile_run=$$!; \
+	$(MAKE) --no-print-directory gds-top || failed="$$failed top-flow"; \
+	wait $$tile_run; cat $(BUILD)/signoff/sfu_tile.log; \
 	tile_verdict=$$(tclsh scripts/signoff_verdict.tcl sfu_tile $(BUILD)/signoff/sfu_tile $(BUILD)/signoff/sfu_tile.log) \
 	  || failed="$$failed sfu_tile"; \
-	$(MAKE) --no-print-directory gds-top || failed="$$failed top-flow"; \
-	$(SIGNOFF) run signoff/sfu_top.toml -j $(BACKEND_THREADS) --out $(BUILD)/signoff/sfu_top 2>&1 \
+	rm -f $(OWN_CHECKS)/summary.txt; \
+	$(MAKE) --no-print-directory own-checks CHECK_JOBS=$(SIGNOFF_CHECK_JOBS) > $(BUILD)/signoff/own_checks.log 2>&1 \
+	  & checks_run=$$!; \
+	$(SIGNOFF) run signoff/sfu_top.toml -j $(SIGNOFF_TOP_JOBS) --out $(BUILD)/signoff/sfu_top 2>&1 \
 	  | tee $(BUILD)/signoff/sfu_top.log; \
 	top_verdict=$$(tclsh scripts/signoff_verdict.tcl sfu_top $(BUILD)/signoff/sfu_top $(BUILD)/signoff/sfu_top.log) \
 	  || failed="$$failed sfu_top"; \
-	rm -f $(OWN_CHECKS)/summary.txt; \
-	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
+	wait $$checks_run || failed="$$failed own-checks"; cat $(BUILD)/signoff/own_checks.log; \
 	$(MAKE) --no-print-directory handoff route-images || failed="$$failed handoff"; \
 	echo "signoff: $${tile_verdict:-sfu_tile: FAIL, no verdict}"; \
 	echo "signoff: $${top_verdict:-sfu_top: FAIL, no verdict}"; \

@@ -129,12 +129,37 @@ if {$eco_in_place} {
   }
   puts "flow: eco swapped $gates clock gates to SLVT"
 } else {
-  # Repair slew, capacitance and fanout at the SDC's limits, then setup at SS with no margin and hold at FF with
-  # 3 ps, so that the round adds as few cells to the routed spine as it can: every cell added there has to be routed
-  # in detail around wires that are already in place.
-  repair_design
+  # Repair slew and capacitance with a margin of 15% under the SDC's limits, then setup at SS with no margin and hold
+  # at FF with 3 ps. The repair buffers on estimated wires, and without the margin the detailed route left ten pins up
+  # to 4% over the slew limit, which a further round with a route of its own had to repair.
+  repair_design -slew_margin 15 -cap_margin 15
   repair_timing -setup -setup_margin 0 -repair_tns 100
   repair_timing -hold -hold_margin 3 -max_buffer_percent 40
+
+  # At the top, repair hold at FF with a margin of 30 ps on the paths that no flip-flop of the top launches: those
+  # from the ports and from the tiles. The pool's flat timing counts the port budgets from the mean clock arrival
+  # over every register, the tiles' included, and read the request ports 16.1 ps worse than this level does; the
+  # tiles' timing views read the paths from the tiles into the result buffers 7.6 ps better than their netlists do
+  # (runs/records/top_closure.rst, "Hold margin for the pool's flat timing"). Routing took 7 ps of such a margin set
+  # on estimates. For this repair alone, hold is not checked on the paths from the top's own registers and SRAMs,
+  # which both views time alike.
+  if {$level eq "sfu_top"} {
+    set own_registers {}
+    set tiles 0
+    foreach cell [all_registers] {
+      if {[get_property $cell ref_name] eq "sfu_tile"} {
+        incr tiles
+      } else {
+        lappend own_registers $cell
+      }
+    }
+    if {$tiles != 8} {
+      error "eco: $tiles tiles among the registers, expected 8"
+    }
+    set_false_path -hold -from $own_registers
+    repair_timing -hold -hold_margin 30 -max_buffer_percent 10
+    unset_path_exceptions -hold -from $own_registers
+  }
 }
 
 # count the changed cells
@@ -200,10 +225,20 @@ if {$eco_in_place} {
     read_db $work/@input@.odb
     set db [ord::get_db]
     set block [ord::get_db_block]
+    # A script read on standard input goes on after an error, so a name that is not found stops it by exit.
     foreach {name master} @swaps@ {
-      [$block findInst $name] swapMaster [$db findMaster $master]
+      set inst [$block findInst $name]
+      set twin [$db findMaster $master]
+      if {$inst eq "NULL" || $twin eq "NULL"} {
+        puts "flow: eco swap: no cell $name or no master $master in the database"
+        exit 1
+      }
+      $inst swapMaster $twin
     }
-    check_open_nets "the swaps in place"
+    if {[catch {check_open_nets "the swaps in place"} message]} {
+      puts $message
+      exit 1
+    }
     write_db $work/@eco@.odb
   }] > /dev/null 2>@1} message]
   if {$failed || ![file exists $work/$eco.odb]} {

@@ -1,13 +1,17 @@
-# Last ECO round on the routed top: hold margin on the paths that no register of the top launches, those from the
-# ports, the tiles and the SRAMs, and routing of the buffers that it adds.
+# Last ECO round on the routed top: hold at FF with a margin on the paths that no flip-flop of the top launches,
+# those from the ports and from the tiles, and routing of the buffers that it adds.
 #
 # The top's flow and its sign-off see the tiles as macros, so the port budgets count from the mean clock arrival over
 # the top's own registers. The pool's flat timing counts them over all its registers, the tiles' included, which
-# arrive earlier: on the build before this round the request ports had +3.8 ps of hold at FF here and -12.5 ps flat.
-# Paths from the tiles into the result buffers had at least +3.8 ps here and down to -2.4 ps flat, the tile's timing
-# view timing them later than its netlist (runs/records/top_closure.rst, "Sign-off after the repeaters"). This round
-# repairs hold at FF with a margin of 17 ps on those paths alone: the 16.3 ps between the two figures at the worst
-# request entry, and more than the 6.2 ps between them on the tile paths.
+# arrive earlier: on an earlier build the request ports had +3.8 ps of hold at FF here and -12.5 ps flat. Paths from
+# the tiles into the result buffers had +5.2 ps here and -2.4 ps flat, the tile's timing view timing them later than
+# its netlist (runs/records/top_closure.rst, "Sign-off after the repeaters" and "Hold margin for the pool's flat
+# timing"). The second round repairs these paths with a margin of 30 ps on estimated wires. This round repairs what
+# routing left under 20 ps, more than the 16.1 ps between the two figures at the worst request entry and the 7.6 ps
+# on the tile paths, and routes only if it adds buffers.
+#
+# The tiles are sequential macros in this level's timing, so all_registers includes them: an earlier version of this
+# round set its false path from all_registers and so left the tile paths out of the repair.
 
 source flow/common.tcl
 source flow/corners.tcl
@@ -16,7 +20,7 @@ source flow/eco_route.tcl
 
 set eco $::env(SFU_STAGE)
 set eco_input 6_7_eco
-set hold_margin 17
+set hold_margin 20
 
 # Extract the input in a session of its own, as the other rounds do.
 file mkdir $work/logs $work/reports
@@ -57,9 +61,22 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# Repair with the margin on the paths that no register launches: for this repair alone, hold is not checked on the
-# others, which keep what the earlier rounds gave them.
-set_false_path -hold -from [all_registers]
+# Repair with the margin on the paths that no flip-flop of the top launches: for this repair alone, hold is not
+# checked on the paths from the top's own registers and SRAMs, which keep what the earlier rounds gave them.
+set own_registers {}
+set tiles 0
+foreach cell [all_registers] {
+  if {[get_property $cell ref_name] eq "sfu_tile"} {
+    incr tiles
+  } else {
+    lappend own_registers $cell
+  }
+}
+if {$tiles != 8} {
+  error "eco hold: $tiles tiles among the registers, expected 8"
+}
+puts "flow: eco hold: [llength $own_registers] registers of the top left out of the repair, $tiles tiles in it"
+set_false_path -hold -from $own_registers
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
 
 # the new and resized cells, and every net on their pins
@@ -86,7 +103,7 @@ dict for {name flag} $changed_cells {
 }
 
 # back to the level's own constraints: a second read of the SDC would keep the false path
-unset_path_exceptions -hold -from [all_registers]
+unset_path_exceptions -hold -from $own_registers
 if {[dict size $changed_cells] > 0} {
   global_connect
   eco_place $changed_cells
@@ -107,10 +124,10 @@ puts "flow: eco after: [sta::max_slew_violation_count] slew and [sta::max_capaci
 violations"
 
 # the worst hold at FF on the paths that the margin was for
-set_false_path -hold -from [all_registers]
-puts [format "flow: eco hold: paths from ports and macros, hold at FF %.1f ps (margin %d ps)" \
+set_false_path -hold -from $own_registers
+puts [format "flow: eco hold: paths from ports and tiles, hold at FF %.1f ps (margin %d ps)" \
   [sta::time_sta_ui [sta::worst_slack_scene fast min]] $hold_margin]
-unset_path_exceptions -hold -from [all_registers]
+unset_path_exceptions -hold -from $own_registers
 report_corner_timing "after the hold margin, every path"
 
 # Stop, and withdraw the database under another name, if a worst slack fell below zero and below its figure before,

@@ -127,10 +127,20 @@ proc eco_apply_swaps {odb swaps tag} {
     read_db @odb@
     set db [ord::get_db]
     set block [ord::get_db_block]
+    # A script read on standard input goes on after an error, so a name that is not found stops it by exit.
     foreach {name master} @swaps@ {
-      [$block findInst $name] swapMaster [$db findMaster $master]
+      set inst [$block findInst $name]
+      set twin [$db findMaster $master]
+      if {$inst eq "NULL" || $twin eq "NULL"} {
+        puts "flow: eco swap: no cell $name or no master $master in @odb@"
+        exit 1
+      }
+      $inst swapMaster $twin
     }
-    check_open_nets "the swaps in place (@tag@)"
+    if {[catch {check_open_nets "the swaps in place (@tag@)"} message]} {
+      puts $message
+      exit 1
+    }
     write_db @odb@
   }] > /dev/null 2>@1} message]
   if {$failed} {

@@ -119,9 +119,9 @@ report_corner_timing "after the slew swaps, extracted"
 # Give each net that still has a pin over its limit a repeater halfway between its driver and the loads over the
 # limit, which the repeater then drives. A swap cannot help these: the edge is limited by the wire's resistance, with a
 # BUFx16f as driver, or by a clock gate whose faster twins break hold. A data repeater is the buffer that it drives,
-# when the load is one. A clock repeater is the tree's delay buffer, BUFx4 at RVT, so that it takes as little of the
-# branch's insertion delay as it can: a sharper edge makes the branch earlier, and the flip-flops of dispatch word 3,
-# behind the gate that this round was written for, launch short paths that have 3 to 7 ps of hold at FF. The second
+# when the load is one. A clock repeater is the tree's delay buffer, BUFx4 at RVT. It adds its own delay to the
+# branch, which the sharper edge does not make up: on the routed top the repeater behind dispatch word 3's gate made
+# that branch 20.2 ps later at FF, so the round then balances each branch back to its arrival before. The second
 # round's design repair does not do this: it leaves clock nets alone, and it buffered the data nets on estimated
 # wires, which the routed wires exceed.
 proc add_repeater {net loads index} {

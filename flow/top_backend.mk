@@ -28,12 +28,13 @@ $(eval $(call stage,sfu_top,6_2_grt,flow/top_global_route.tcl,$(TOP_WORK)/6_1_ct
 $(eval $(call stage,sfu_top,6_3_route,flow/top_detail_route.tcl,$(TOP_WORK)/6_2_grt.odb))
 $(eval $(call stage,sfu_top,6_4_eco,flow/eco.tcl,$(TOP_WORK)/6_3_route.odb flow/corners.tcl flow/route_check.tcl \
   constraints/sfu_top.sdc $(TILE_VIEWS)))
-# The first ECO round swaps cells in place and keeps every wire; the second repairs slew, capacitance and hold on the
-# first round's extracted wires and routes what it changes; the third swaps the drivers of pins that the second
-# round's route left over their slew limit, gives a repeater to each net that a swap does not bring within it, and
-# routes those nets; the fourth trims the clock skew by swaps in place; the fifth repairs hold with a margin on the
-# paths from the ports and the macros, for the pool's flat timing, and routes its buffers. The final database is made
-# from the fifth.
+# The first ECO round swaps cells in place and keeps every wire; the second repairs slew and capacitance with a 15%
+# margin, setup, hold, and hold with a 30 ps margin on the paths from the ports and the tiles, on the first round's
+# extracted wires, and routes what it changes; the third swaps the drivers of pins that the second round's route left
+# over their slew limit, gives a repeater to each net that a swap does not bring within it, and routes those nets; the
+# fourth trims the clock skew by swaps in place; the fifth repairs hold with a 20 ps margin on the paths from the
+# ports and the tiles, for the pool's flat timing, and routes its buffers. The third and fifth route only when they
+# add cells. The final database is made from the fifth.
 $(eval $(call stage,sfu_top,6_5_eco,flow/eco.tcl,$(TOP_WORK)/6_4_eco.odb flow/corners.tcl flow/route_check.tcl \
   constraints/sfu_top.sdc $(TILE_VIEWS)))
 $(eval $(call stage,sfu_top,6_6_eco,flow/eco_slew.tcl,$(TOP_WORK)/6_5_eco.odb $(TOP_WORK)/6_5_eco.spef flow/corners.tcl flow/route_check.tcl flow/eco_route.tcl \
