@@ -31,6 +31,15 @@ module sfu_top_tb;
   localparam int END_SECTION = 15;
   localparam int NEVER = 32'h7FFF_FFFF;
 
+  // Window replays in the axi_window cases, from the reference section on. Each delay, in cfg_clk cycles from the
+  // start of the burst, puts the read's core_clk cycle inside the time in which its lane holds waiting operations.
+  localparam int REPLAY_SECTION = 3;
+  localparam int REPLAY_LATE_CORE = 4;
+  localparam int REPLAY_LATE_CYCLES = 6;
+  localparam int REPLAY_READS = 5;
+  localparam int REPLAY_LANE [REPLAY_READS] = '{0, 0, 0, 1, 1};
+  localparam int REPLAY_DELAY [REPLAY_READS] = '{3, 4, 5, 4, 5};
+
   // Start the clocks low, so that no edge comes before the set-up at time zero.
   logic core_clk = 1'b0;
   logic cfg_clk = 1'b0;
@@ -162,6 +171,7 @@ module sfu_top_tb;
   int           op_count;
   int           op_present [MAX_OPS];
   int           op_accept  [MAX_OPS];
+  int           op_result  [MAX_OPS];
   bit           op_done    [MAX_OPS];
   bit           op_dropped [MAX_OPS];
   int           core_list  [CORES][MAX_OPS];
@@ -477,6 +487,7 @@ module sfu_top_tb;
                      differs ? $sformatf(" (or %h flags %b)", op_word[op][39:8], op_word[op][4:0]) : ""));
     end
 
+    op_result[op] = cycle;
     latency = cycle - op_accept[op];
     if (latency < latency_min[func])
       latency_min[func] = latency;
@@ -1205,6 +1216,121 @@ module sfu_top_tb;
     end
   endtask
 
+  // Each replay starts from a core reset, so that the round-robin pointer and the rotating starts of assignment
+  // are the same in every one. A negative delay runs the burst without a window read.
+  task automatic replay_burst(int section, int lane, int delay, output int start, output int read_accepted);
+    int word;
+    if (delay >= 0)
+      select_lane(lane);
+    core_rst_n = 1'b0;
+    wait_cycles(CORE_RESET_ENTRY + 2);
+    core_rst_n = 1'b1;
+    wait_cycles(12);
+    word = test_random(TABLE_WORDS);
+    read_accepted = -1;
+
+    // start on a cfg_clk edge, so that the read has the same phase in every replay
+    cfg_align();
+    @(posedge core_clk);
+    start = cycle;
+    section_limit = section;
+    for (int core = 0; core < CORES; core++)
+      core_enable[core] = core != REPLAY_LATE_CORE;
+    fork
+      begin
+        wait_until_cycle(start + REPLAY_LATE_CYCLES);
+        @(posedge core_clk);
+        core_enable[REPLAY_LATE_CORE] = 1'b1;
+      end
+      if (delay >= 0) begin
+        for (int step = 0; step < delay; step++)
+          cfg_next();
+        read_expect(12'(8 * word), expected_table[word][31:0], 32'hFFFF_FFFF, OKAY);
+        read_accepted = read_accept_cycle - start;
+      end
+    join
+    wait_section_issued(section);
+    wait_drained();
+  endtask
+
+  // Cores 0 to 3 fill every ring slot of the pool with divides, and core 4 then sends one request a cycle. While no
+  // tile is free the lanes take core 4's requests in turn and close, so lanes 0 and 1 hold waiting operations while
+  // lanes 2 and 3 still take grants. A window read of lane 0 or 1 then takes a lane that takes no grant anyway, and
+  // every operation must be accepted and answered in the same cycle as in the replay without a read.
+  task automatic run_window_replays();
+    int first [REPLAY_READS + 1];
+    int length;
+    int count;
+    int reference_start;
+    int start;
+    int accepted;
+    int late_worst;
+    int moved;
+    int op;
+    int reference;
+    string detail;
+    progress("axi_window: window reads of a lane that holds waiting operations");
+
+    // find the replays
+    for (int replay = 0; replay <= REPLAY_READS; replay++) begin
+      first[replay] = -1;
+      for (int index = op_count - 1; index >= 0; index--)
+        if (op_section(index) == REPLAY_SECTION + replay)
+          first[replay] = index;
+    end
+    length = first[1] - first[0];
+    for (int replay = 0; replay <= REPLAY_READS; replay++) begin
+      count = 0;
+      for (int index = 0; index < op_count; index++)
+        count += int'(op_section(index) == REPLAY_SECTION + replay);
+      if (first[replay] < 0 || count != length) begin
+        fail($sformatf("axi_window: replay section %0d holds %0d operations, expected %0d", REPLAY_SECTION + replay,
+                       count, length));
+        return;
+      end
+    end
+    set_traffic(0, 0);
+    axi_random_delays = 1'b0;
+
+    // reference without a read
+    replay_burst(REPLAY_SECTION, 0, -1, reference_start, accepted);
+    late_worst = 0;
+    for (int index = 0; index < length; index++) begin
+      op = first[0] + index;
+      if (op_core(op) == REPLAY_LATE_CORE && op_result[op] - op_accept[op] > late_worst)
+        late_worst = op_result[op] - op_accept[op];
+    end
+    progress($sformatf("axi_window: reference burst of %0d operations, core %0d's results after up to %0d cycles",
+                       length, REPLAY_LATE_CORE, late_worst));
+    if (late_worst <= two_pass_latency)
+      fail($sformatf("axi_window: core %0d's operations never waited for a tile, so no lane held waiting operations",
+                     REPLAY_LATE_CORE));
+
+    // one replay for each read
+    for (int replay = 1; replay <= REPLAY_READS; replay++) begin
+      replay_burst(REPLAY_SECTION + replay, REPLAY_LANE[replay - 1], REPLAY_DELAY[replay - 1], start, accepted);
+      moved = 0;
+      detail = "";
+      for (int index = 0; index < length; index++) begin
+        op = first[replay] + index;
+        reference = first[0] + index;
+        if (op_accept[op] - start != op_accept[reference] - reference_start
+            || op_result[op] - start != op_result[reference] - reference_start) begin
+          if (moved == 0)
+            detail = $sformatf("%s accepted in cycle %0d and answered in cycle %0d, %0d and %0d without the read",
+                               op_text(op), op_accept[op] - start, op_result[op] - start,
+                               op_accept[reference] - reference_start, op_result[reference] - reference_start);
+          moved++;
+        end
+      end
+      progress($sformatf("axi_window: read of lane %0d accepted in cycle %0d of the burst, %0d of %0d operations moved",
+                         REPLAY_LANE[replay - 1], accepted, moved, length));
+      if (moved != 0)
+        fail($sformatf("axi_window: a window read of lane %0d while it held waiting operations moved %0d operations: %s",
+                       REPLAY_LANE[replay - 1], moved, detail));
+    end
+  endtask
+
   task automatic run_axi_window();
     int changed_words;
     progress("axi_window: window accesses during traffic, back-pressure and failed assignments");
@@ -1264,6 +1390,7 @@ module sfu_top_tb;
     end
     set_traffic(10, 10);
     run_section(2);
+    run_window_replays();
   endtask
 
   // Write every word of the final table that differs from the loaded one, on an idle pool, and read each back
@@ -1528,6 +1655,7 @@ module sfu_top_tb;
       op_dropped[op] = 1'b0;
       op_present[op] = 0;
       op_accept[op] = 0;
+      op_result[op] = 0;
     end
     progress($sformatf("%0d operations read from %s", op_count, path));
   endtask

@@ -31,6 +31,9 @@ WAIT_POOL = 2
 
 END_SECTION = 0xF
 
+# window run: the replays of one burst, a reference and one for each window read
+WINDOW_REPLAY_SECTIONS = range(3, 9)
+
 SPECIALS = [
     0x00000000, 0x80000000, 0x7F800000, 0xFF800000, 0x7FC00000, 0xFFC00000,
     0x7F800001, 0x7FBFFFFF, 0xFF800001, 0x00000001, 0x007FFFFF, 0x80400000,
@@ -338,6 +341,22 @@ def axi_window_cases(rng, operands, model):
     return cases, sorted(during), sorted(idle)
 
 
+def window_replay_cases(cases, rng, operands, sections):
+    # Six divides from each of cores 0 to 3 fill every ring slot of the pool, and the two-pass operations of
+    # core 4 then find the lanes closing in turn. Every replay holds the same operations, so that the bench
+    # can compare their timing.
+    burst = []
+    for core in range(4):
+        for _ in range(6):
+            burst.append((core, DIV, *operands.typical(DIV)))
+    for _ in range(10):
+        func = rng.choice(TWO_PASS)
+        burst.append((4, func, *operands.typical(func)))
+    for section in sections:
+        for core, func, a, b in burst:
+            cases.add(section, core, func, a, b)
+
+
 def resets_cases(rng, operands):
     cases = CaseFile("resets")
     for section, count in ((0, 90), (1, 30)):
@@ -641,6 +660,8 @@ def generate(options, out):
 
         # window run, with one table change during traffic and one on an idle pool
         cases, during, idle = axi_window_cases(rng, operands, model)
+        replay_rng = random.Random(options.seed + 4)
+        window_replay_cases(cases, replay_rng, Operands(replay_rng), WINDOW_REPLAY_SECTIONS)
         first_words = changed_words(base_words, during)
         second_words = changed_words(first_words, idle)
         write_table(os.path.join(out, "axi_window_table1.hex"),
@@ -649,7 +670,9 @@ def generate(options, out):
                     f"{header}: the table after the change on an idle pool", second_words)
         first = load_words(model, first_words, scratch, "first.hex")
         second = load_words(model, second_words, scratch, "second.hex")
-        changed = cases.write(out, header, model, {0: (base, base), 1: (base, first), 2: (second, second)})
+        tables = {0: (base, base), 1: (base, first), 2: (second, second)}
+        tables.update({section: (second, second) for section in WINDOW_REPLAY_SECTIONS})
+        changed = cases.write(out, header, model, tables)
         if changed < 100:
             sys.exit("too few operations see the table change during traffic")
 
