@@ -297,7 +297,7 @@ After each repair the stage reroutes incrementally, routes the whole design agai
 if any remains. Detailed routing runs
 on fourteen threads with no iteration limit and writes the database after each iteration.
 
-The ECO (``flow/eco.tcl`` for its first two rounds) works on the routed database in four rounds, each a stage of its
+The ECO (``flow/eco.tcl`` for its first two rounds) works on the routed database in five rounds, each a stage of its
 own. Each extracts its input's wires in a session of its own, times the changed nets on placement estimates and the
 rest on the extracted wires, reads the SDC again so that the port budgets count from the mean clock arrival on those
 wires (as sign-off's do; read before, they showed +1.2 ps of hold at FF where sign-off found -3.5 ps), and stops if
@@ -309,8 +309,10 @@ the timing got worse, keeping that database under another name for reading.
   added or removed and every net keeps its pins, and applies the swaps in a session of its own that stops if any net
   is left without wires: the kit's L, R and SL views of a cell differ only in their names and implant layers, but the
   repair's own swaps dropped the wires of 132 nets of the routed top (``runs/records/top_closure.rst``).
-- The second round, ``6_5_eco`` (``make eco2-top``), repairs slew, capacitance and fanout, then setup at SS with no
-  margin and hold at FF with 3 ps, legalizes only the new and resized cells, strips the wires of every changed net,
+- The second round, ``6_5_eco`` (``make eco2-top``), repairs slew and capacitance with a 15% margin under the SDC's
+  limits, then setup at SS with no margin and hold at FF with 3 ps, then hold at FF with a 30 ps margin on the paths
+  that no flip-flop of the top launches (those from the ports and from the tiles), for the pool's flat timing. It
+  then legalizes only the new and resized cells, strips the wires of every changed net,
   routes globally the nets left without wires (on a routed database the global router routes only those and leaves
   the rest as they are), stops if any of them has no guides, routes in detail to no violations, and stops if any
   signal net is left without wires (``flow/route_check.tcl``). An earlier form started the incremental global route
@@ -333,11 +335,13 @@ the timing got worse, keeping that database under another name for reading.
   registers span the pool's: the tiles' arrive inside their range. On the routed top two entry-clock buffers of
   queue 2 went to SLVT, taking the spread from 100.2 to 95.2 ps ("Skew trim").
 
-- The fifth round, ``6_8_eco`` (``flow/eco_hold.tcl``, ``make eco5-top``), repairs hold at FF with a 17 ps margin on
-  the paths that no register launches, for the pool's flat timing, whose port budgets count from the mean over all
-  the pool's registers, and routes its buffers with the second round's steps. On the routed top it added 134
-  buffers, routed to 0 violations in 61 minutes; the margin came out at 9.9 ps, and the tiles' paths were left out,
-  since the tiles' timing view is sequential ("Hold margin for the pool's flat timing").
+- The fifth round, ``6_8_eco`` (``flow/eco_hold.tcl``, ``make eco5-top``), repairs hold at FF with a 20 ps margin on
+  the same paths as the second round's margin, and routes its buffers with the second round's steps only if it adds
+  any. The margin covers the 16.1 ps by which the pool's flat timing, whose port budgets count from the mean over all
+  the pool's registers, reads the request ports worse than this level, and the 7.6 ps by which it reads the paths
+  from the tiles into the result buffers worse than the tiles' timing views. An earlier form set its false path from
+  ``all_registers``, which holds the tiles in this level's timing, and so repaired the port paths alone, with a 17 ps
+  margin (134 buffers, 9.9 ps left once routed; "Hold margin for the pool's flat timing").
 
 The final stage, which reads the fifth round's database, stops too if any signal net has no wires.
 
