@@ -98,9 +98,23 @@ copy of the RTL, eight of the twelve runs stop at the spare-entry assertion. A p
 spare entries of a lane full 13 to 389 times in each of the ``stall``, ``mix``, ``divide_load``, ``axi_window``,
 ``resets``, ``sweep`` and ``table`` runs, so the case of design-review finding S1 is reached.
 
-In the mutant check on the top with the twelve runs, 29 of the 30 mutants drawn over all modules and 19 of the 20 in
-control logic were caught. Before the ``sweep`` and ``table`` runs were added, 28 of 30 were caught. The two survivors
-change nothing that can be seen at the ports:
+In the mutant check on the top with the twelve runs, 30 of the 30 mutants drawn over all modules (one of them proved
+equivalent by the check) and 19 of the 20 in control logic were caught (``signoff run signoff/sfu_top.toml --only
+lock,design,bench,coverage,mutants -j 3`` on the bench of this release). Before the window replays described below
+were added to the ``axi_window`` run, 29 of 30 were caught, and before the ``sweep`` and ``table`` runs, 28 of 30.
+
+The replays catch ``sfu_axi_slave.sv:120``, bit 1 of the read lane register stuck at 1. Every window write goes to all
+lanes in one cycle, so all lanes hold the same words, and the stuck bit changes only which lane misses a grant for the
+cycle of the read. The run replays one burst six times, each from a core reset: cores 0 to 3 fill every ring slot with
+divides, and core 4 then sends a request every cycle, so that lanes 0 and 1 hold waiting operations while lanes 2 and
+3 still take grants. Five replays add a window read of lane 0 or 1 inside that time, and every operation must then be
+accepted and answered in the same cycle as in the replay without a read, since the read takes a lane that takes no
+grant anyway. The run fails if core 4 never waited for a tile. With the mutant, the read of lane 0 moved 9 operations
+(``op 1532 ... accepted in cycle 7 and answered in cycle 32, 7 and 31 without the read``). The read delays were found in
+simulation of this RTL: if the window's timing changes, a read can fall outside the closed time, and the run then
+fails on a correct design until the delays are found again.
+
+One survivor is left at the top. It changes nothing that can be seen at the ports:
 
 .. list-table:: Mutant survivors
    :header-rows: 1
@@ -108,10 +122,6 @@ change nothing that can be seen at the ports:
 
    * - Survivor
      - Why no port shows it
-   * - ``sfu_axi_slave.sv:120``, bit 1 of the read lane register stuck at 1
-     - Every window write goes to all lanes in one cycle and scan holds the SRAM enables off, so all lanes hold the same
-       words. The stuck bit moves both the SRAM that is read and the lane that misses a grant for that cycle, which
-       changes only the assignment's rotating start, whose order the interface leaves free.
    * - ``sfu_tile_ring.sv:176``, slot 0's subtract register loading whenever its gate opens
      - The register then loads without a new operation only while a divide or square root keeps the slot for its
        fourth pass, or during reset. Neither reads it, and the next operation to enter overwrites it. A k-induction
@@ -122,8 +132,9 @@ change nothing that can be seen at the ports:
 The survivor in ``sfu_tile_unpack.sv:71`` (a bit of the exponent compare that detects tiny exp2 arguments) is caught
 by ``test=sweep``.
 
-The mutant check on the tile uses the same twelve runs, with the tile at ``dut.u_tile0``. It caught 26 of the 30
-mutants drawn over all modules and 16 of the 20 in control logic. Each of the eight survivors was also applied by hand
+The mutant check on the tile uses the same twelve runs, with the tile at ``dut.u_tile0``. In the release run's tile
+sign-off it caught 28 of the 30 mutants drawn over all modules (one more proved equivalent) and 16 of the 20 in control
+logic; before the ``sweep`` cases below, 26 of 30 were caught. Each of the eight survivors was also applied by hand
 to a copy of the RTL, and every copy passed all twelve runs. Two of them change results, and ``test=sweep`` now
 catches them. The other six change nothing that can be seen at the ports:
 
