@@ -209,6 +209,24 @@ cell area leaves out fill. Empty cells were not measured at that stage.
      -
      - 0
      - 7,985
+   * - :doc:`records/top_closure` (release run, tile)
+     - sfu_tile
+     - clean clone, synthesis to views, sign-off PASS and ``--release`` PASS
+     - +62.2
+     - 0
+     - +1.8
+     - 0
+     - 0
+     - 4,022
+   * - :doc:`records/top_closure` (release run, top)
+     - sfu_top
+     - clean clone, detailed route and first ECO round (second round stopped)
+     - +5.3
+     - 0
+     - -2.9
+     - 0
+     - 0
+     -
 
 Runs without layout figures: :doc:`records/tile_gatesim_first` (the tile's first gate-level bench, failed on RTL
 assertions judged before reset).
