@@ -110,7 +110,7 @@ plusargs (``test=NAME``) and run in every ``signoff run --only bench``.
        436.3 x 225.2 um with a spine of 81.0 um and channels of 4.05 um. The first outline, 99.036 x 68.04 um from the first synthesis, ended at 64.5% once the tree
        and 1,372 hold buffers were in; the chains are now reordered along the tile's tree.
      - ``make check-floorplan``: the placed tile at 57.7%. ``make floorplan-final`` on the routed tile of the
-       session's first rebuild: 60.3% (``runs/records/top_closure.rst``).
+       first rebuild on the wider outline: 60.3% (``runs/records/top_closure.rst``).
    * - R13
      - Tile at 36% SLVT and top at 10% give 33.9% over the whole design, which passes a whole-design limit while the
        tile fails its own.
