@@ -6,7 +6,7 @@ TOP_WORK := $(FLOW_WORK)/sfu_top
 TOP_TILE_WORK := $(FLOW_WORK)/sfu_tile
 TOP_KIT := $(FLOW_HOME)/platforms/asap7
 
-.PHONY: cts-top grt-top route-top eco-top eco2-top eco3-top eco4-top eco5-top final-top gds-top backend-top
+.PHONY: cts-top grt-top route-top eco-top eco2-top eco3-top eco4-top eco5-top eco6-top final-top gds-top backend-top
 
 cts-top: $(TOP_WORK)/6_1_cts.odb
 grt-top: $(TOP_WORK)/6_2_grt.odb
@@ -16,6 +16,7 @@ eco2-top: $(TOP_WORK)/6_5_eco.odb
 eco3-top: $(TOP_WORK)/6_6_eco.odb
 eco4-top: $(TOP_WORK)/6_7_eco.odb
 eco5-top: $(TOP_WORK)/6_8_eco.odb
+eco6-top: $(TOP_WORK)/6_9_eco.odb
 final-top: $(TOP_WORK)/6_final.odb
 gds-top: $(TOP_WORK)/6_final.gds
 backend-top: gds-top
@@ -33,8 +34,9 @@ $(eval $(call stage,sfu_top,6_4_eco,flow/eco.tcl,$(TOP_WORK)/6_3_route.odb flow/
 # extracted wires, and routes what it changes; the third swaps the drivers of pins that the second round's route left
 # over their slew limit, gives a repeater to each net that a swap does not bring within it, and routes those nets; the
 # fourth trims the clock skew by swaps in place; the fifth repairs hold with a 17 ps margin on the paths from the
-# ports and the tiles, for the pool's flat timing, and routes its buffers. The third and fifth route only when they
-# add cells. The final database is made from the fifth.
+# ports and the tiles, for the pool's flat timing, and routes its buffers; the sixth swaps, in place, the repeaters
+# from an input port to a tile pin that has less than 45 ps of setup slack at SS. The third and fifth route only when
+# they add cells. The final database is made from the sixth.
 $(eval $(call stage,sfu_top,6_5_eco,flow/eco.tcl,$(TOP_WORK)/6_4_eco.odb flow/corners.tcl flow/route_check.tcl \
   constraints/sfu_top.sdc $(TILE_VIEWS)))
 $(eval $(call stage,sfu_top,6_6_eco,flow/eco_slew.tcl,$(TOP_WORK)/6_5_eco.odb $(TOP_WORK)/6_5_eco.spef flow/corners.tcl flow/route_check.tcl flow/eco_route.tcl \
@@ -43,14 +45,16 @@ $(eval $(call stage,sfu_top,6_7_eco,flow/eco_skew.tcl,$(TOP_WORK)/6_6_eco.odb fl
   constraints/sfu_top.sdc $(TILE_VIEWS)))
 $(eval $(call stage,sfu_top,6_8_eco,flow/eco_hold.tcl,$(TOP_WORK)/6_7_eco.odb flow/corners.tcl flow/route_check.tcl flow/eco_route.tcl \
   constraints/sfu_top.sdc $(TILE_VIEWS)))
-$(eval $(call stage,sfu_top,6_final,flow/top_finish.tcl,$(TOP_WORK)/6_8_eco.odb flow/corners.tcl flow/route_check.tcl \
+$(eval $(call stage,sfu_top,6_9_eco,flow/eco_tile_inputs.tcl,$(TOP_WORK)/6_8_eco.odb flow/corners.tcl flow/route_check.tcl \
+  constraints/sfu_top.sdc $(TILE_VIEWS)))
+$(eval $(call stage,sfu_top,6_final,flow/top_finish.tcl,$(TOP_WORK)/6_9_eco.odb flow/corners.tcl flow/route_check.tcl \
   constraints/sfu_top.sdc $(TILE_VIEWS)))
 
 $(foreach stage,6_1_cts 6_2_grt 6_final,$(eval $(TOP_WORK)/$(stage).odb: FLOW_THREADS := $(TOP_BACKEND_THREADS)))
 
 # Detailed routing, and the ECO's, runs alone, on fourteen threads.
 $(TOP_WORK)/6_3_route.odb $(TOP_WORK)/6_4_eco.odb $(TOP_WORK)/6_5_eco.odb $(TOP_WORK)/6_6_eco.odb $(TOP_WORK)/6_8_eco.odb: FLOW_THREADS := 14
-$(TOP_WORK)/6_7_eco.odb: FLOW_THREADS := $(TOP_BACKEND_THREADS)
+$(TOP_WORK)/6_7_eco.odb $(TOP_WORK)/6_9_eco.odb: FLOW_THREADS := $(TOP_BACKEND_THREADS)
 
 $(TOP_WORK)/6_final.def $(TOP_WORK)/6_final.v $(TOP_WORK)/6_final.spef: $(TOP_WORK)/6_final.odb
 $(TOP_WORK)/6_5_eco.spef: $(TOP_WORK)/6_5_eco.odb

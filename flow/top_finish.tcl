@@ -4,7 +4,7 @@ source flow/common.tcl
 source flow/corners.tcl
 source flow/route_check.tcl
 
-read_db $work/6_8_eco.odb
+read_db $work/6_9_eco.odb
 
 # Stop if any signal net lost its wires on the way here: an in-place ECO once left 132 nets of the routed top without
 # wires, and extraction timed them as bare pins.
