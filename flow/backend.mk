@@ -37,7 +37,9 @@ $(TILE_WORK)/klayout.lyt: $(ASAP7)/KLayout/asap7.lyt
 
 # Stream the DEF with the platform's layer map and merge the cells' layouts, keeping them as instances.
 # KLayout also reads every LEF beside the DEF, so the abstracts of an earlier build go first; a new DEF rewrites them.
-$(TILE_WORK)/6_final.gds: $(TILE_WORK)/6_final.def $(TILE_WORK)/klayout.lyt
+# The DEF's rule has no recipe, so make takes a DEF that was rewritten by a new final stage as unchanged: the GDS
+# names the final database too.
+$(TILE_WORK)/6_final.gds: $(TILE_WORK)/6_final.odb $(TILE_WORK)/6_final.def $(TILE_WORK)/klayout.lyt
 	@echo "flow: sfu_tile 6_final.gds"
 	rm -f $(TILE_WORK)/sfu_tile*.lef
 	klayout -zz -rd design_name=sfu_tile -rd in_def=$(TILE_WORK)/6_final.def -rd in_files="$(TILE_CELL_GDS)" \

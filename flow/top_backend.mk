@@ -71,7 +71,9 @@ $(FLOW_WORK)/top_backend/klayout.lyt: $(TOP_KIT)/KLayout/asap7.lyt $(TOP_TILE_WO
 
 # Stream the DEF with the platform's layer map, and merge the cells' layouts and the routed tile, keeping them as
 # instances. The kit ships no layout for fakeram_256x64, so its cell stays empty.
-$(TOP_WORK)/6_final.gds: $(TOP_WORK)/6_final.def $(FLOW_WORK)/top_backend/klayout.lyt $(TOP_TILE_WORK)/6_final.gds
+# The GDS names the final database as well as the DEF, as the tile's does.
+$(TOP_WORK)/6_final.gds: $(TOP_WORK)/6_final.odb $(TOP_WORK)/6_final.def $(FLOW_WORK)/top_backend/klayout.lyt \
+  $(TOP_TILE_WORK)/6_final.gds
 	@echo "flow: sfu_top 6_final.gds"
 	GDS_ALLOW_EMPTY=fakeram_256x64 klayout -zz -rd design_name=sfu_top -rd in_def=$(TOP_WORK)/6_final.def \
 	  -rd in_files="$(TOP_CELL_GDS) $(TOP_TILE_WORK)/6_final.gds" -rd seal_file= -rd out_file=$@ \
