@@ -301,7 +301,7 @@ wires. After each repair the stage reroutes incrementally, routes the whole desi
 stops if any remains. Detailed routing runs
 on fourteen threads with no iteration limit and writes the database after each iteration.
 
-The ECO (``flow/eco.tcl`` for its first two rounds) works on the routed database in five rounds, each a stage of its
+The ECO (``flow/eco.tcl`` for its first two rounds) works on the routed database in six rounds, each a stage of its
 own. Each extracts its input's wires in a session of its own, times the changed nets on placement estimates and the
 rest on the extracted wires, reads the SDC again so that the port budgets count from the mean clock arrival on those
 wires (as sign-off's do; read before, they showed +1.2 ps of hold at FF where sign-off found -3.5 ps), and stops if
@@ -348,7 +348,18 @@ the timing got worse, keeping that database under another name for reading.
   ``all_registers``, which holds the tiles in this level's timing, and so repaired the port paths alone, with a 17 ps
   margin (134 buffers, 9.9 ps left once routed; "Hold margin for the pool's flat timing").
 
-The final stage, which reads the fifth round's database, stops too if any signal net has no wires.
+- The sixth round, ``6_9_eco`` (``flow/eco_tile_inputs.tcl``, ``make eco6-top``), changes no wire. It looks for the
+  tile input pins, clock pins left out, that a chain of repeaters carries straight from an input port of the pool with
+  less than 45 ps of setup slack at SS, and swaps the chain's repeaters one threshold voltage at a time, from the
+  port on, until the pin has 45 ps, keeping a swap only if setup at SS and hold at FF stay at or above zero and the
+  pin keeps 17 ps of hold at FF. A tile's timing view is written without derates, and the top cannot derate a
+  macro's setup arc, so the view leaves out the 5% OCV on the tile's own clock insertion and on its first wires from
+  the pin: timed flat, the scan-in pins of ``u_tile7`` had 29 to 39 ps less setup slack than this level gave them,
+  and ``scan_in[29]`` missed by 8.0 ps where this level gave +30.6 ps. On the rebuilt top one repeater went from RVT
+  to SLVT and the pin went to +48.2 ps (``runs/records/request_order.rst``, "Sixth ECO round").
+
+The final stage, which reads the sixth round's database, stops too if any signal net has no wires. Each level's
+GDS is streamed again whenever its final database changes.
 
 The first pass ended after the clock tree with a global route that overflowed
 (``runs/records/top_backend_first.rst``). ``runs/records/top_route.rst`` gives the causes, the fixes, the tile

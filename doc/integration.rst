@@ -331,7 +331,7 @@ configuration port", gives the address map and the order between table writes an
 Power
 -----
 
-The figures come from ``make power-ratio`` on the final files of both levels (the fifth ECO round's top), at the
+The figures come from ``make power-ratio`` on the final files of both levels (the top after its sixth ECO round), at the
 typical corner (TT) with extracted parasitics: the testbench's ``test=workload`` window of 1,024 cycles at four
 results a cycle and its ``test=idle`` window of 2,048 cycles with the clocks running and no requests, each simulated
 on the final netlists. The SRAM figures are estimates, since they rest on the kit's typical-only SRAM model.
@@ -345,16 +345,16 @@ on the final netlists. The SRAM figures are estimates, since they rest on the ki
      - Value
    * - Standard-cell power at full load
      - ``test=workload``
-     - 105.216 mW
+     - 108.330 mW
    * - Clock network at full load
      - ``test=workload``
-     - 13.888 mW
+     - 13.741 mW
    * - Standard-cell power in idle
      - ``test=idle``
-     - 4.792 mW
+     - 4.764 mW
    * - Clock network in idle
      - ``test=idle``
-     - 3.857 mW
+     - 3.829 mW
    * - SRAM power at full load
      - ``test=workload``
      - 3 mW each, as the specification counts them
@@ -363,10 +363,10 @@ on the final netlists. The SRAM figures are estimates, since they rest on the ki
      - 9.124 mW for the four, by their Liberty
    * - Idle to full-load ratio, standard cells (limit 15%)
      - both
-     - 4.55%
+     - 4.40%
    * - Idle to full-load ratio with the SRAMs (estimate)
      - both
-     - 11.87% (13.916 against 117.216 mW)
+     - 11.54% (13.888 against 120.330 mW)
 
 Sign-off's power check gives 48.82 mW for the top on the same database. That figure is the average over the whole
 ``test=workload`` run, most of which is the table load and the ramp before full load, and it counts each SRAM at
