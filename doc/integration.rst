@@ -3,11 +3,11 @@ Integration notes
 
 The pool is handed to chip integration as one routed hard macro, ``sfu_top``, which contains the eight ``sfu_tile``
 copies and the four coefficient SRAMs. These are the views for release 1.0, built from the final databases of both
-levels (the top after its fifth ECO round). Both levels pass sign-off on that build (``sfu_tile`` and ``sfu_top`` SIGNOFF PASS), but one of the
-project's own checks fails: timed flat, the pool misses hold at FF at its request ports and on paths from the tiles
-into the result buffers, as "Port budgets" below says. The release run from a clean checkout has not been made. The
-README's status table gives the state of each level, and every open item stands in the sign-off pending list with
-its figure.
+levels (the top after its sixth ECO round). Both levels pass sign-off on that build (``sfu_tile`` and ``sfu_top``
+SIGNOFF PASS, also with ``--release``), and every own check passes, flat timing across the hierarchy included.
+Release 1.0 has not been made: ``make signoff`` has not been run as one build from a clean checkout.
+The README's status table gives the state of each level, and any open item would stand in the sign-off pending list
+with its figure; the list is empty.
 
 Hand-off views
 --------------
@@ -192,7 +192,9 @@ synchronous paths. Your clock network may deliver the two edges up to 25 ps apar
 clock early. The pool is closed with that offset added to the uncertainty of every path between the two clocks, in
 both directions (constraints chapter, "Clocks and modes"). These paths lie inside the pool, between the AXI4-Lite
 slave, the window's core side and the SRAMs, and the timing models carry port arcs only, so your timing cannot see
-them. An offset beyond 25 ps is outside the pool's sign-off.
+them. On the final database, with the offset in the uncertainty, the worst of them keep +5.3 ps of hold at FF (cfg_clk
+to an SRAM address pin) and +20.1 ps the other way, and +138.1 ps of setup at SS (a probe in the flow's session,
+record ``runs/records/request_order.rst``, "Clock offset"). An offset beyond 25 ps is outside the pool's sign-off.
 
 In scan shift ``core_clk`` runs at 10 ns and ``cfg_clk`` at 20 ns, and ``scan_en`` is held high. ``sfu_top_shift.sdc``
 holds the scan flip-flops' SE pins at 1 in place of the ``scan_en`` port, because the kit's clock gate passes no clock
@@ -206,12 +208,12 @@ Every input is driven by ``BUFx2_ASAP7_75t_R`` and every output is loaded with 1
 outside the pool, counted from the mean clock arrival at the pool's registers, and the minimum delays are 0. They are
 set in the constraints chapter and hold in both SDC files.
 
-Open item: the top was closed with the tiles as macros, so its flow and its sign-off count the budgets from the mean
-arrival over the top's own registers. Counted over all the pool's registers, the tiles' included, which arrive
-earlier, the minimum input delay of 0 at the core request ports misses hold at FF by up to 6.2 ps (the flat timing
-check of this build, on ``g_port[0]``'s request entries), and by 2.4 ps in shift. Until that is closed, deliver the
-request inputs at least 7 ps after the mean clock arrival of the pool's registers at FF, or time the pool flat with
-its netlists and parasitics as described above.
+The top was closed with the tiles as macros, so its flow and its sign-off count the budgets from the mean arrival
+over the top's own registers, while the flat timing check counts them over all the pool's registers, the tiles'
+included. The top's flow repairs hold on the port paths with margins for that difference (implementation chapter),
+and timed flat the pool passes with +2.4 ps of hold at FF in both modes and +9.7 ps of setup at SS (``make
+flat-timing`` on the final files). The worst setup path of the pool timed flat runs from ``scan_in[29]``; the worst
+hold paths are the pool's own.
 
 .. list-table:: Port budgets
    :header-rows: 1
@@ -368,7 +370,7 @@ on the final netlists. The SRAM figures are estimates, since they rest on the ki
      - both
      - 11.54% (13.888 against 120.330 mW)
 
-Sign-off's power check gives 48.82 mW for the top on the same database. That figure is the average over the whole
+Sign-off's power check gives 49.41 mW for the top on the same database. That figure is the average over the whole
 ``test=workload`` run, most of which is the table load and the ramp before full load, and it counts each SRAM at
-its Liberty figure plus 3 mW and each tile at its own sign-off run's 2.287 mW. The verification chapter's "Power"
+its Liberty figure plus 3 mW and each tile at its own sign-off run's 2.277 mW. The verification chapter's "Power"
 section reconciles the two.

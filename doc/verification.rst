@@ -310,16 +310,14 @@ line in ``build/checks/summary.txt``. Each fails when a file is missing.
 ``make floorplan-final``, ``reset-sim-final``, ``scan-sim-final``, ``slvt-share-final``
    The floorplan, reset, scan and SLVT checks above on the final files.
 
-On the final files of the top after its fourth ECO round and the tile of its signed-off build (``make
-own-checks CHECK_JOBS=2``, record "Sign-off after the repeaters"): flat timing passes setup (+17.9 ps at SS in func)
-and skew (95.2 ps at SS, 61.2 ps at FF) and fails hold at FF (-12.5 ps in func on 275 endpoints, -7.1 ps in shift),
-at the core request ports, whose budgets the flat session counts from the mean arrival over all the pool's
-registers, and on paths from the tiles into the result buffers (-2.4 ps); the power ratio passes (see "Power"
-below); ``floorplan-final`` passes (tile 60.4% utilization, top channels 4.0 to 4.1 um); reset-sim passes from X and
-zero on both netlists; scan-sim shifts all chains through 1,873 and 9,259 flip-flops; and the SLVT share is 0.71% in
-the tile and 0.78% in the top. After the fifth ECO round (``make own-checks CHECK_JOBS=4``, record "Hold margin
-for the pool's flat timing") flat hold improved to -6.2 ps in func and -2.4 ps in shift, still failing, the power
-ratio is 4.55% (105.216 mW at full load), and every other result is the same.
+On the final files of the top after its sixth ECO round and the tile of the same rebuild (``make own-checks
+CHECK_JOBS=4``, record ``runs/records/request_order.rst``): flat timing passes setup (+9.7 ps at SS in func, from
+``scan_in[29]`` into ``u_tile7``), hold (+2.4 ps at FF in func and in shift) and skew (80.2 ps at SS, 71.1 ps at FF),
+and its shift sessions, on the hand-off copy of the shift constraints, find no unclocked register; the power ratio
+passes (see "Power" below); ``floorplan-final`` passes (tile 60.4% utilization, top channels 4.0 to 4.1 um);
+reset-sim passes from X and zero on both netlists; scan-sim shifts all chains through 1,873 and 9,259 flip-flops;
+and the SLVT share is 0.71% in the tile and 0.52% in the top. On the fifth round's final database, the same run
+failed flat setup by 8.0 ps on ``scan_in[29]``'s path, which the sixth round was added to mend (same record).
 
 Power
 -----
@@ -343,13 +341,13 @@ idle and workload dumps swapped it failed.
      - SRAMs
    * - ``test=workload``
      - 5,470 to 6,750 ns, 1,024 cycles of sustained two-pass load on all eight cores
-     - 105.197 mW
-     - 13.888 mW
+     - 108.330 mW
+     - 13.741 mW
      - 12 mW, counted as 3 mW each
    * - ``test=idle``
      - 5,511.25 to 8,071.25 ns, 2,048 cycles after the table load, clocks running and no requests
-     - 4.792 mW
-     - 3.857 mW
+     - 4.764 mW
+     - 3.829 mW
      - 9.124 mW, by their Liberty
 
 The standard cells are the total that OpenSTA reports less the SRAMs' Liberty figure. At full load the SRAMs count the
@@ -366,21 +364,21 @@ specification's 3 mW each in place of their Liberty figure. In idle they count w
      - Full load
      - Ratio (limit 15%)
    * - Standard cells, the specification's measure
-     - 4.792 mW
-     - 105.197 mW
-     - 4.56%
+     - 4.764 mW
+     - 108.330 mW
+     - 4.40%
    * - With the four SRAMs (estimate)
-     - 13.916 mW
-     - 117.197 mW
-     - 11.87%
+     - 13.888 mW
+     - 120.330 mW
+     - 11.54%
 
-These figures come from ``make own-checks CHECK_JOBS=2`` on the final files of both levels: the top after its fourth
-ECO round, the tile of its signed-off build (record "Sign-off after the repeaters"). The clock network is 3.86 mW of
-the 4.79 mW of idle standard-cell power, and the SRAMs are 9.12 mW of the 13.92 mW of idle power with them. The script
+These figures come from ``make own-checks CHECK_JOBS=4`` on the final files of both levels: the top after its sixth
+ECO round and the tile of the same rebuild (record ``runs/records/request_order.rst``). The clock network is 3.83 mW
+of the 4.76 mW of idle standard-cell power, and the SRAMs are 9.12 mW of the 13.89 mW of idle power with them. The script
 reports only the totals of the pool, so the split between the tiles and the top's own cells in these windows is not
 known.
 
-Sign-off's power check gives a different figure, 48.81 mW for the top, in the top's sign-off run on the same final
+Sign-off's power check gives a different figure, 49.41 mW for the top, in the top's sign-off run on the same final
 database (``signoff run signoff/sfu_top.toml --record``, same record). It is also at TT with extracted parasitics and
 without glitches, but it is not a full-load figure. Its activity is the average of the whole ``test=workload`` run,
 6,960 ns (5,568 cycles), simulated on the top's final netlist with the tiles as RTL. In that run the coefficient
@@ -395,23 +393,23 @@ table is loaded over AXI4-Lite until cycle 4,277, and the cores load the pool fr
      - Power
      - How it is counted
    * - Top standard cells
-     - 9.34 mW
-     - From the run's activity: the total less the macros' 39.47 mW
+     - 10.01 mW
+     - From the run's activity: the total less the macros' 39.40 mW
    * - Four SRAMs (estimate)
      - 21.18 mW
      - Their Liberty figure (about 2.29 mW each) plus the 3 mW each that the top's sign-off limits add: the macros'
-       39.47 mW less the tiles' 18.30 mW
+       39.40 mW less the tiles' 18.22 mW
    * - Eight tiles
-     - 18.30 mW
-     - 2.287 mW each, the tile's own sign-off run (``signoff run signoff/sfu_tile.toml``), which takes the activity of
+     - 18.22 mW
+     - 2.277 mW each, the tile's own sign-off run (``signoff run signoff/sfu_tile.toml``), which takes the activity of
        ``u_tile0`` in the same run
    * - Total
-     - 48.81 mW
+     - 49.41 mW
      -
 
-The standard cells of the two runs are consistent once the time spent at load is allowed for. Sign-off's 27.64 mW of
-standard cells (9.34 mW at the top and 18.30 mW in the tiles) is close to the two windows of ``make power-ratio``
-weighted by time, about 26.9 mW (22% of 105.20 mW and 78% of 4.79 mW). The table load is not idle, so this is a rough
+The standard cells of the two runs are consistent once the time spent at load is allowed for. Sign-off's 28.23 mW of
+standard cells (10.01 mW at the top and 18.22 mW in the tiles) is close to the two windows of ``make power-ratio``
+weighted by time, about 27.6 mW (22% of 108.33 mW and 78% of 4.76 mW). The table load is not idle, so this is a rough
 check only. The SRAMs differ because sign-off adds the 3 mW to their Liberty figure, where ``make power-ratio`` counts
 3 mW in its place. Sign-off's static drop check uses the sign-off figure, and the idle ratio is taken from ``make
 power-ratio`` alone.

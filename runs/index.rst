@@ -238,13 +238,13 @@ cell area leaves out fill. Empty cells were not measured at that stage.
      - 4,022
    * - :doc:`records/request_order` (top)
      - sfu_top
-     - mended RTL, detailed route and first ECO round (second round not finished)
-     - +10.0
+     - mended RTL, six ECO rounds, final database, SIGNOFF PASS, own checks pass
+     - +10.9
      - 0
-     - +3.8
+     - +2.4
      - 0
      - 0
-     - 67,607
+     - 67,618
 
 Runs without layout figures: :doc:`records/tile_gatesim_first` (the tile's first gate-level bench, failed on RTL
 assertions judged before reset).
@@ -260,6 +260,7 @@ was finished, extracted, streamed and run through sign-off, which it does not pa
 The picture ``sfu_tile_place.png`` shows the tile of the first placement run with its units in colour, and
 ``sfu_top_place.png`` the top placed for ``records/top_route``: the eight tile outlines, the four SRAMs near the
 spine's ends, the AXI4-Lite slave at the west end and the top's units in colour (``make images``). ``sfu_tile_route.png`` shows the routed tile's wires on M2 to M6 (``make route-images``),
-with its pin edge at the top. ``sfu_top_route.png`` shows the earlier build's routed top after its five ECO rounds (its final GDS, on the RTL before the mends): its own wires and straps
+with its pin edge at the top. ``sfu_top_route.png`` shows the routed top on the mended RTL after its six ECO rounds (its final GDS, record
+``records/request_order``): its own wires and straps
 over the eight tile outlines, the spine's wiring in the middle and the core ports' nets crossing the inner tile columns
 on M6 and M7.
