@@ -195,7 +195,7 @@ build folder was kept from one working session to the next, so the later stages 
      - 68 min
      - SIGNOFF PASS sfu_tile, 28 passed
 
-The sign-off figures, from its report (``runs/signoff.csv``):
+Lines of the recorded top sign-off run, and figures from its report.json:
 
 .. code-block:: text
 
